@@ -1,0 +1,350 @@
+Gannett-CFT plan
+================
+
+Gannett-CFT is the connection-ID flow tracker of one 400GbE port of a QUIC-aware load balancer. It parses one header slice every two core cycles down to the QUIC destination connection ID, recovers the server ID with a keyed four-round Feistel, looks the flow up in a 2,048-entry session table and a 2,048-entry tuple index, and sends a 96-bit verdict east nine cycles later. It is one flat ASAP7 block (level and top module ``cft``) at 1.06 GHz, with about 48,000 placed cells and 18 SRAM macros. The ports, registers, verdict format and the ordering rules seen from outside are in the interface note (Gannett-CFT interface). This note fixes the function behind them and the implementation.
+
+Header parsing
+--------------
+
+Slice byte k (k = 0 to 63) is frame byte 12 + k and lies in ``hdr_data[511-8k -: 8]``. Multi-byte fields are big-endian. Parsing stops at the first rule that fails, in the order of the table, and the header then gets that verdict code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 34
+
+   * - Step
+     - Rule
+     - On failure
+   * - 1
+     - Bytes 0 and 1 are the first EtherType. 0x8100 or 0x88A8 is a VLAN tag, and the next EtherType follows 4 bytes later. Up to two tags are taken. A third TPID, or an EtherType other than 0x0800 and 0x86DD, fails.
+     - NOT_IP
+   * - 2
+     - The L3 header starts at o3 = 4 n + 2, with n tags. IPv4: the version nibble is 4 and the header length IHL is at least 5. IPv6: the version nibble is 6.
+     - MALFORMED
+   * - 3
+     - IPv4 only: the more-fragments flag and the fragment offset are 0.
+     - FRAGMENT
+   * - 4
+     - IPv4 protocol (o3 + 9) or IPv6 next header (o3 + 6) is 17.
+     - NOT_UDP
+   * - 5
+     - The UDP header starts at o4 = o3 + 4 IHL (IPv4) or o3 + 40 (IPv6). The QUIC first byte at o4 + 8 lies inside the slice (o4 + 8 <= 63).
+     - TRUNCATED
+   * - 6
+     - The UDP destination port (o4 + 2) equals ``SERVICE_PORT``.
+     - NOT_QUIC
+   * - 7
+     - Long header (first byte bit 7 set): the DCID length byte at o4 + 13 lies inside the slice and holds 1 to 20, and the DCID starts at o4 + 14. Short header: the DCID starts at o4 + 9, its setting r is the top two bits of its first byte, r is not 3, ``LEN<r>`` is 8 to 16, and the DCID length is 1 + ``LEN<r>``.
+     - MALFORMED, or TRUNCATED when the length byte lies outside the slice
+   * - 8
+     - The DCID ends inside the slice (start + length <= 64).
+     - TRUNCATED
+
+A header that passes every step is trackable. While ``CTRL.enable`` is 0 every header gets DISABLED, whatever it holds. The 5-tuple is the source and destination address (IPv4 addresses in the low 32 bits of a 128-bit field, upper bits 0), the UDP source and destination ports, and an IPv6 flag. The protocol is always UDP and is not kept.
+
+The slice is an interface limit. It starts at frame byte 12, the latest start from which two VLAN tags can still be found, and holds 64 bytes. Every IPv4 case without options fits. IPv6 fits only short headers with a DCID of up to 13 bytes untagged (an encrypted field of up to 12 bytes), 9 bytes with one tag and 5 with two, and long headers with a DCID of up to 8 bytes untagged. Other IPv6 headers get TRUNCATED, write no table and are counted.
+
+Server-ID decode
+----------------
+
+The DCID is c[0] to c[n-1]. Its setting is r = c[0][7:6]. With L = ``LEN<r>``, the header is decodable when r is not 3, L is 8 to 16 and n >= 1 + L. The encrypted field is c[1] to c[L]. Its left half is the first h = ceil(L/2) bytes and its right half the other L - h bytes. Each half is held left-aligned in a 64-bit word (its first byte in bits 63:56) with zeros below, and its mask has ones over the half's bits.
+
+The round function is F(x, k) = P(S(x xor k)) on 64 bits:
+
+- S applies the 4-bit S-box ``C 5 6 B 9 0 A D 3 E F 8 4 7 1 2`` (input 0 to F, hexadecimal) to each of the 16 nibbles.
+- P moves bit i to bit 16 i mod 63 for i = 0 to 62, and bit 63 stays.
+
+With the setting's 128-bit key K (``KEY<r>_0`` in bits 127:96), the round keys are k1 = K[127:64], k2 = K[63:0], k3 = rotl(k1, 17) xor 0x9E3779B97F4A7C15 and k4 = rotl(k2, 17) xor 0xC2B2AE3D27D4EB4F. The decode is four rounds:
+
+1. R = R xor (F(L, k1) and mask_R)
+2. L = L xor (F(R, k2) and mask_L)
+3. R = R xor (F(L, k3) and mask_R)
+4. L = L xor (F(R, k4) and mask_L)
+
+The server ID is bits 63:48 of the final L. The encoder that a server uses runs the same four steps in the opposite order (4, 3, 2, 1). When the header is decodable and the server ID is below 512, the backend-map index is the server ID (``decoded`` = 1). Otherwise it is the CID hash's set (``decoded`` = 0), which gives a new client connection a stable backend before the server has issued its own connection ID.
+
+Hashes
+------
+
+Both hashes are fixed linear maps, chosen for a short XOR depth. rotl is a left rotation of a 64-bit word.
+
+CID hash. C is the DCID in 160 bits, c[0] in bits 159:152, zero beyond its length, and n its length.
+
+- a = C[159:96], b = C[95:32], c = {C[31:0], 27'b0, n}
+- f = a xor rotl(b, 23) xor rotl(c, 41)
+- m = f xor rotl(f, 13) xor rotl(f, 31)
+- set = m[8:0], tag = m[35:9] (27 bits)
+
+Tuple hash. S and D are the 128-bit source and destination addresses.
+
+- a = S[127:64], b = S[63:0], c = D[127:64], d = D[63:0], e = {source port, destination port, 31'b0, IPv6 flag}
+- f = a xor rotl(b, 11) xor rotl(c, 23) xor rotl(d, 37) xor rotl(e, 51)
+- m = f xor rotl(f, 13) xor rotl(f, 31)
+- set = m[8:0], tag = m[28:9] (20 bits)
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Table
+     - Macros
+     - Organization
+     - Placement
+   * - Session
+     - 8 x ``fakeram_256x64``
+     - 512 sets x 4 ways
+     - Way w of set s in ``u_session.u_ram_s<w><s[8]>``, row s[7:0]
+   * - Tuple index
+     - 8 x ``fakeram7_256x32``
+     - 512 sets x 4 ways
+     - Way w of set t in ``u_tuple.u_ram_t<w><t[8]>``, row t[7:0]
+   * - Backend map
+     - 2 x ``fakeram7_256x32``
+     - 512 entries
+     - Entry i in ``u_backend.u_ram_b<i[8]>``, row i[7:0]
+
+.. list-table:: Session entry (64 bits)
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - valid
+     - Written by a header since the start-up sweep
+   * - 62:61
+     - state
+     - 0 open, 1 established, 2 migrated, 3 expired (marked by the age sweep)
+   * - 60:34
+     - tag
+     - CID hash tag
+   * - 33:31
+     - port
+     - Egress port
+   * - 30:21
+     - backend
+     - Backend index
+   * - 20
+     - bound
+     - The session holds a tuple binding
+   * - 19:9
+     - binding
+     - Location of the binding, tuple set in 19:11 and way in 10:9 (0 when unbound)
+   * - 8:0
+     - stamp
+     - Tick of the last header
+
+.. list-table:: Tuple entry (32 bits)
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - valid
+     - The entry holds a binding
+   * - 30:11
+     - tag
+     - Tuple hash tag
+   * - 10:0
+     - session
+     - Location of the bound session, set in 10:2 and way in 1:0
+
+The backend-map entry is the ``MAP<i>`` register word.
+
+Session and tuple rules
+-----------------------
+
+A tick counter ``now`` of 9 bits counts ticks of (``TICK`` + 1) x 256 cycles. The age of a session entry is (now - stamp) mod 512. A way is live when it is valid, its state is not 3 and its age is at most ``TIMEOUT``. It is dead when it is valid but not live.
+
+For a trackable header with CID set s and tag g, tuple set t and tag u:
+
+1. Session match: way w matches when it is live and its tag equals g. Tuple match: way v matches when it is valid and its tag equals u. A matching session way w is on its known tuple when some matching tuple way holds the location (s, w).
+2. Hit way: the lowest matching way on its known tuple, or else the lowest matching way.
+3. Hit on the known tuple: HIT. The stamp becomes now, state 0 becomes 1, and no tuple entry is written.
+4. Hit, not on the known tuple, session unbound: HIT. The stamp and state change as in 3, and the binding is inserted as in 7 with no drop.
+5. Hit, not on the known tuple, session bound: MIGRATED. The old binding is dropped, the new one inserted as in 7, the state becomes 2 and the stamp now. Port and backend stay as stored.
+6. No match: the backend-map entry is read. If it is not valid, the verdict is NO_BACKEND and nothing is written. Otherwise the victim way is the lowest invalid way, or else the lowest dead way, or else the live way with the largest age (lowest way on a tie), which gives NEW_EVICT instead of NEW. A valid victim that is bound has its binding dropped. The new entry is valid, state 0, tag g, the map's port and backend, stamp now, and its binding inserted as in 7.
+7. Insert into tuple set t: when the drop lies in set t, the insert takes the dropped way as one write. Otherwise it takes the lowest invalid way of set t, leaving out the dropped way's memory (same way and same bank as the drop). With no such way the binding is not placed, the session is stored unbound and counter 13 counts it. The new tuple entry is valid, tag u and session location (s, w).
+
+A drop writes the tuple entry with valid 0 and the other bits unchanged. A binding is removed only by its own session, and an insert never replaces a valid tuple entry, so a bound session's binding location always points at its own binding. Several sessions may bind one tuple, which is the normal case when a client moves from its own connection ID to one issued by the server over the same 5-tuple.
+
+Rates. A CID tag of 27 bits gives a false hit with probability about 4 x 2^-27 (3 x 10^-8) for a lookup of a new flow in a full set. A false hit is taken as a migration of the other flow's session, with that session's backend. At full load, random hashing puts about Poisson(4) bindings on each tuple set, and about 20% of sessions stay unbound. An unbound session retries its insert on each of its headers and never reports a migration.
+
+Age sweep
+---------
+
+The stamp has 9 bits, so a session left idle for 512 ticks would look fresh again. An age sweep therefore marks dead ways expired (state 3) before that can happen.
+
+- Each bank has its own row pointer. At a read edge (odd edge, see Slot schedule) with no sweep operation in flight, the sweep reads all four session ways of the next row of the bank that no header reads at that edge. When neither bank is read by a header, the banks take turns.
+- The data is registered at the next edge. Each way that is valid, not in state 3 and older than ``TIMEOUT`` is marked.
+- At the third edge after the read (an even edge whose only header write goes to the other bank), the marked ways are written back with state 3 and every other bit unchanged. A way that a header wrote in the same row at the first edge after the read is left out, since that header's data is newer.
+- Counter 14 counts the marked ways that are written.
+
+One operation takes four cycles, so a pass over both banks takes at least 2,048 cycles, while the shortest tick is 256 cycles and ``TIMEOUT`` is at most 255 ticks. Every row is therefore revisited long before an idle way's age can wrap, as long as each bank gets read edges that headers leave free. A stream in which every header reads one bank stops that bank's sweep; with random hashing the chance of that lasting even 100 headers is below 2^-99. A header that reads a row just before the sweep writes it evaluates the timeout itself and reaches the same result.
+
+Slot schedule
+-------------
+
+``cft_ctrl`` keeps a phase that alternates every cycle. Headers are accepted only at even edges, called E0 for that header, and stage k lies between edges Ek and Ek+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - S0
+     - Port register holds the slice (loaded at E0 under a clock gate)
+   * - S1
+     - VLAN count, L3 type, IPv4 header length, L4 offset
+   * - S2
+     - UDP ports, QUIC form, DCID offset and length
+   * - S3
+     - DCID and 5-tuple extraction, setting select, key and halves latched for this header
+   * - S4
+     - Both hashes straight into the session and tuple address pins (read at E5). Feistel rounds 1 and 2.
+   * - S5
+     - Session and tuple read, live check and 4-way tag compares, also against the previous header's writes. Feistel rounds 3 and 4 and the index select straight into the backend-map address pins (read at E6).
+   * - S6
+     - Decision: merge of the previous header's writes, hit way, known tuple, victim, drop and insert, backend
+   * - S7
+     - Write data held in registers at the macro pins; session and tuple writes at E8
+   * - S8
+     - Verdict formatted, east port register loaded at E9
+
+Every session and tuple macro is read only at odd edges and written only at even edges. Header h + 1 reads at h's E7, one edge before h writes at E8, so its S6 merges h's writes (one session way, up to two tuple entries). Header h + 2 reads after them, and one level of bypass is enough. The backend map is read by headers at even edges. Its odd edges serve AHB reads and writes, so the fabric never stalls the header path. The start-up sweep writes row i of all 18 macros in cycle i after the core reset ends.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 36
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Uncertainty
+     - Domain
+   * - ``clk``
+     - 0.943 ns
+     - 10 ns
+     - 28 ps setup, 8 ps hold
+     - Everything but the AHB slave and the fabric half of the bridge
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - 60 ps setup, 8 ps hold
+     - ``cft_ahb`` and the fabric half of ``cft_bridge``
+
+- No ASAP7 scan flop has an asynchronous reset, so every reset flop is reset synchronously.
+- ``rst_n`` passes a two-flop ``cft_sync`` on ``clk`` (``u_rst_sync``). The core uses the synchronized copy. In ``shift`` mode ``test_mode`` selects ``rst_n`` directly.
+- ``hresetn`` is used directly by the fabric flops as a synchronous reset, timed as an ``hclk`` input, so the slave takes a transfer in the first cycle after its release.
+- Synchronizer flops have no reset. The bridge's held fields (address, write data, write flag, read data) have no reset and load only with their qualifier.
+- The payload stages have no reset.
+- Minimum reset length is 16 ns for each reset, eight cycles of the slower clock. That covers the two-flop synchronizers on both sides and the bridge's return to idle.
+
+``cft_bridge`` carries one core access at a time with a four-phase handshake. The fabric half loads address, write flag and write data, then raises ``req``. The core half sees ``req`` through a ``cft_sync``, performs the access (a map access waits for the next odd edge), loads the read data and raises ``ack``. The fabric half sees ``ack`` through a ``cft_sync``, completes the AHB transfer, drops ``req``, and starts no new request until it sees ``ack`` low. A core reset clears ``ack`` and ``core_ready``, and a fabric side that sees ``core_ready`` low ends its transfer with ERROR, which overrides an ``ack`` seen in the same cycle. After a fabric reset, the fabric half waits for ``ack`` low before it raises ``req`` again, so it never replays or mixes a transfer that the reset cut short.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Signal
+     - Scheme
+     - Reason
+   * - ``rst_n`` into ``u_rst_sync``
+     - reset (func), other (shift)
+     - Outside pin. In shift mode ``test_mode`` routes the pin straight to the flops.
+   * - ``req`` (hclk to clk)
+     - synchronizer
+     - Four-phase handshake
+   * - ``ack``, ``core_ready`` (clk to hclk)
+     - synchronizer
+     - Four-phase handshake and core status
+   * - address, write flag, write data
+     - qualified
+     - Held while ``req`` is up, enable from the synchronized ``req``
+   * - read data, error
+     - qualified
+     - Held while ``ack`` is up, enable from the synchronized ``ack``
+
+Crossings are bounded in the constraints by ``set_max_delay -ignore_clock_latency`` of one destination period, with ``set_false_path -hold``.
+
+Units
+-----
+
+One module per file, every name prefixed ``cft_``. Kit cells appear only inside the wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Unit
+     - Function
+     - Planned cells
+   * - ``cft_passthru``
+     - Payload bus, two register stages
+     - 2,400
+   * - ``cft_hdr_port``, ``cft_extract``
+     - Port register, then parsing stages S1 to S3
+     - 10,000
+   * - ``cft_hash``
+     - CID and tuple hashes
+     - 2,500
+   * - ``cft_sid_decode``, ``cft_feistel_round``
+     - Setting select, four-round Feistel, index select
+     - 3,500
+   * - ``cft_session``
+     - Session table, compares, decision, victim, bypass, writes, age sweep
+     - 6,000
+   * - ``cft_tuple``
+     - Tuple index, compares, drop and insert
+     - 4,000
+   * - ``cft_backend``
+     - Backend-map read, AHB slot
+     - 800
+   * - ``cft_verdict``
+     - Verdict formatter and east port register
+     - 1,500
+   * - ``cft_ahb``, ``cft_bridge``, ``cft_regs``
+     - AHB-Lite slave, crossing, keys, configuration, 16 counters and snapshots
+     - 6,500
+   * - ``cft_ctrl``
+     - Slot phase, start-up sweep, tick
+     - 500
+   * - ``cft_sram_256x64``, ``cft_sram_256x32``, ``cft_clock_gate``, ``cft_sync``
+     - Wrappers
+     - 0
+   * - Repair, port buffers, clock tree, hold
+     - Added by the flow
+     - 10,000
+
+``FEISTEL_UNROLL`` (4, or 2 with each pair of round units used twice) is set at the first synthesis to the value whose placed estimate comes nearest 48,000 cells. Three is not built, since three rounds do not divide four over the two-cycle slot.
+
+Floorplan
+---------
+
+The die is 1.5 times as tall as wide and sized for 52% utilization (synthesized cells and macros over the core). The macros stand in two rows flush with the north and south edges, bank 0 north and bank 1 south, west to east: tuple pairs, session pairs, backend. Each macro has all its pins on one long edge, with clock and control pins at its top end. In each pair both pin edges face a shared channel, north pairs R180 then MX and south pairs MY then R0. The band between the rows holds all logic. Header and payload-in pins are on the west edge between the rows (header in the middle third, payload above and below), payload-out at the same heights on the east edge, verdict in the middle third of the east edge, AHB and clock pins at the middle of the north edge and scan pins along the south edge. Signals use M1 to M7 and pins M4 to M7. The die size, row fit and keep-outs are derived in the run records from the first synthesis.
+
+Clock tree and power
+--------------------
+
+``clk`` enters at the north edge and fans out through a balanced tree with double-width, double-spaced wires on M5 to M7. The target is 300 ps of insertion at SS, every flop and SRAM clock pin within 350 ps and within 80 ps of each other, and the port and payload flops within 280 to 320 ps. SRAM clock pins hang on the register tree and are aimed 40 ps ahead of the mean flop arrival at SS. About 25 ps of that lead remains at FF against the macros' 50 ps of input hold, so each SRAM input driven straight from a register gets a hold buffer. ``hclk`` has its own small tree to the same targets.
+
+Rails are on M1 and M2, straps on M8 (horizontal) and M9 (vertical), with stacked vias and the macros' supply pins joined. Static IR drop must stay within 3% per rail with 3.0 mW per 256x64 macro and 2.0 mW per 256x32 macro added to the workload's activity at TT.
+
+Budgets
+-------
+
+- Session read cycle (S5): 943 ps less 28 ps uncertainty, 240 ps SRAM clock-to-output with derate, 25 ps setup and about 45 ps OCV, plus 40 ps from the early SRAM clock, leaves about 640 ps for wires, the live check, the 27-bit compares and the bypass compares.
+- Hash cycle (S4): about 5 XOR levels (250 ps), 60 ps of wire to the macro rows, 50 ps SRAM setup and 40 ps lost to the early SRAM clock.
+- Feistel to backend address (S5): two rounds with masking (about 500 ps), the index select and the AHB address mux (60 ps), 60 ps of wire and 50 ps setup. This is the tightest planned path.
+- Hold buffers stay under 10% of cell area: about 1,000 on register-driven SRAM inputs and one for every four flops on shift paths.
+- Vt: LVT throughout, SLVT only where the S4 and S5 paths need it, at most 32% of cells.
