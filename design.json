@@ -1,0 +1,49 @@
+{
+  "top": "cft",
+  "files": [
+    "rtl/cft_sync.v",
+    "rtl/cft_clock_gate.v",
+    "rtl/cft_sram_256x64.v",
+    "rtl/cft_sram_256x32.v",
+    "rtl/cft_passthru.v",
+    "rtl/cft_hdr_port.v",
+    "rtl/cft_extract.v",
+    "rtl/cft_hash.v",
+    "rtl/cft_feistel_round.v",
+    "rtl/cft_sid_decode.v",
+    "rtl/cft_session.v",
+    "rtl/cft_tuple.v",
+    "rtl/cft_backend.v",
+    "rtl/cft_verdict.v",
+    "rtl/cft_ctrl.v",
+    "rtl/cft_regs.v",
+    "rtl/cft_bridge.v",
+    "rtl/cft_ahb.v",
+    "rtl/cft.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "cft_tb",
+    "files": ["tb/macros/fakeram_256x64.v", "tb/macros/fakeram7_256x32.v", "model/cft_model_pkg.sv", "tb/cft_tb.sv"],
+    "inc": ["tb", "model"],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cft_model_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/cft_func.sdc"]},
+  "goal": {"figure": "throughput_mhps", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Gannett-CFT plan", "Gannett-CFT interface"]}
+}

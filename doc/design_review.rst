@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. The table keeps each fault, what the specification now says, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=collide``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A reset clears the bridge's held address and data while the other side still samples them, so a key is written with cleared data, or a read returns OKAY with zero data.
+     - high
+     - Held fields and synchronizer flops have no reset and load only with their qualifier. A core reset seen by the fabric overrides any acknowledge in flight.
+     - ``test=reset_xfer``
+   * - 2
+     - With the AHB slave behind a reset synchronizer, a transfer in the first cycle after ``hresetn`` rises completes with OKAY while the slave is still in reset, so a write is lost.
+     - high
+     - The slave uses ``hresetn`` directly as a synchronous reset, timed as an ``hclk`` input. Only the core's copy is synchronized.
+     - ``test=fabric_reset``, ``test=core_reset``
+   * - 3
+     - The 64-byte slice cannot hold every IPv6 connection ID (an untagged long header's 9-byte DCID ends at frame byte 76).
+     - high
+     - No fix inside the interface, whose slice width the requirements fix. Such a header gets TRUNCATED, writes no table and is counted. The specification lists the limit.
+     - ``test=parse`` (DCIDs ending at frame bytes 75 and 76)
+   * - 4
+     - After a core reset the header port reopens 256 cycles later, long before software has reloaded the backend map, so sessions are created with wrong backends.
+     - high
+     - Every header gets DISABLED until software sets the enable bit, which a core reset clears.
+     - ``test=core_reset``
+   * - 5
+     - Synchronizers behind a locally reset gate, and raw resets reaching the flops through ``test_mode``, fail the crossing check.
+     - medium
+     - Synchronizers have no reset. The reset crossing entry holds in ``func`` only, and ``shift`` has its own entry with its reason. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+     - Sign-off crossings and constrained checks in both modes, first full run
+   * - 6
+     - At full load each tuple set draws about Poisson(4) bindings, 57% of sets are full and about 20% of sessions stay unbound. A same-set migration into a full set could find no way.
+     - medium
+     - A same-set drop and insert is one write into the freed way. An unbound session retries its insert on each header, never reports a migration, and counter 13 counts failed inserts.
+     - ``test=workload``, ``test=collide``
+   * - 7
+     - A false 24-bit tag hit let a new flow take over another flow's session.
+     - medium
+     - Revised by case 1 of the second review. The tag is 27 bits (false hit about 3 x 10^-8 a lookup of a new flow in a full set), and a false hit is taken as a migration with the stored backend. The specification states the rate.
+     - ``test=collide`` (two flows forced onto one set and tag)
+   * - 8
+     - The planned macro orientations left every pin edge facing west, so each macro needed its own channel and the row no longer fitted the die.
+     - medium
+     - North pairs R180 then MX, south pairs MY then R0, so both pin edges of a pair face one channel.
+     - Floorplan check of the placed design (``make check-floorplan``)
+   * - 9
+     - ``FEISTEL_UNROLL`` moves only about 1,000 cells, and the plan compared a synthesized count with a placed one.
+     - medium
+     - The placed count is estimated from the synthesized count plus what the flow adds. The parameter takes the nearer value, and the planned size is corrected if the design is still off.
+     - First synthesis and placement record in runs/
+   * - 10
+     - The early SRAM clock was sized at SS only. At FF the lead shrinks to about 18 ps against the macros' 50 ps of input hold.
+     - medium
+     - The lead is aimed at 40 ps at SS, and each register-driven SRAM input is budgeted a hold buffer.
+     - Fast-corner hold at the SRAM pins in sign-off, first full run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Software rewrites the map entry of a live session's server ID. When the client then migrates, the rule that compared the stored backend with the map entry opened a second session on the new backend, and the connection lost its server.
+     - high
+     - The map comparison is removed. Every tag hit from a tuple not bound to the session is a migration that keeps the stored backend. Three spare entry bits lengthen the tag to 27 bits.
+     - ``test=collide`` (map rewrite, then migration)
+   * - 2
+     - A client uses its own connection ID and then the server's over the same tuple, so two tuple entries match. Taking the first match would report every later packet as a migration.
+     - medium
+     - Several sessions may bind one tuple. A session is on its known tuple when any matching tuple way holds its location.
+     - ``test=collide`` (two sessions on one tuple)
+   * - 3
+     - A stamp that wraps lets a session idle for longer than the wrap period look live again.
+     - medium
+     - A 9-bit stamp with an age sweep that marks dead ways expired, using the bank that headers leave free, and that skips a way a header has just written. ``TIMEOUT`` is at most 255 ticks. The sweep stops only while every header reads one bank, which the specification states.
+     - ``test=ageing`` (a session idle for more than 512 ticks)
+   * - 4
+     - Resetting the payload stages with the core reset replaced about 17 words of the pass-through bus with zeros.
+     - medium
+     - The payload stages have no reset, and ``pay_out`` equals ``pay_in`` two cycles earlier in every cycle.
+     - Payload checker in every bench run, ``test=core_reset``
