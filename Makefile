@@ -1,0 +1,97 @@
+DESIGN := cft
+BUILD := build/$(DESIGN)
+SYNTH_DIR := $(BUILD)/synth
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/cft_func.sdc
+CONSTRAINTS := $(FUNC_SDC) constraints/cft_shift.sdc constraints/cft_common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+PLACED_DEF := $(BUILD)/dplace.def
+
+include tools/tools.mk
+
+EQCHECK_LIBS = $(shell tclsh scripts/library_list.tcl SS)
+
+.PHONY: all synth floorplan pdn scan_swap place stitch dplace ci-flow eqcheck early \
+    check-floorplan check-floorplan-bad picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: ci-flow
+
+# CONTENT STAMPS
+# A stage runs again only when the content of one of its inputs changes. Each stage
+# depends on a file of the sums of its inputs, which is rewritten only when they differ.
+define stamp
+$(BUILD)/$(1).inputs: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# STAGES
+SYNTH_INPUTS := design.json $(RTL_FILES) $(CONSTRAINTS) flow/settings.tcl $(TOOL_FILES)
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+$(SYNTH_DIR)/$(DESIGN).v: $(BUILD)/synth.inputs
+	$(call run-synthesis,$(SYNTH_DIR),$(FUNC_SDC))
+
+LAYOUT_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) tools/tools.mk
+$(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl $(LAYOUT_INPUTS)))
+$(eval $(call stamp,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS)))
+$(eval $(call stamp,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(LAYOUT_INPUTS)))
+$(eval $(call stamp,place,$(BUILD)/scan_swap.odb flow/place.tcl $(LAYOUT_INPUTS)))
+$(eval $(call stamp,stitch,$(BUILD)/place.odb flow/scan_stitch.tcl $(LAYOUT_INPUTS)))
+$(eval $(call stamp,dplace,$(BUILD)/stitch.odb flow/detail_place.tcl $(LAYOUT_INPUTS)))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call run-layout,floorplan,flow/floorplan.tcl)
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(call run-layout,pdn,flow/pdn.tcl)
+$(BUILD)/scan_swap.odb: $(BUILD)/scan_swap.inputs
+	$(call run-layout,scan_swap,flow/scan_swap.tcl)
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(call run-layout,place,flow/place.tcl)
+$(BUILD)/stitch.odb: $(BUILD)/stitch.inputs
+	$(call run-layout,stitch,flow/scan_stitch.tcl)
+$(BUILD)/dplace.odb: $(BUILD)/dplace.inputs
+	$(call run-layout,dplace,flow/detail_place.tcl)
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan_swap: $(BUILD)/scan_swap.odb
+place: $(BUILD)/place.odb
+stitch: $(BUILD)/stitch.odb
+dplace: $(BUILD)/dplace.odb
+
+ci-flow: dplace check-floorplan
+
+# CHECKS
+eqcheck: $(BUILD)/dplace.odb
+	$(call run-eqcheck,$(BUILD)/eqcheck,$(BUILD)/dplace.v)
+
+early: $(BUILD)/dplace.odb
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+FLOORPLAN_CHECK = SYNC_LIST=$(SYNTH_DIR)/sync_instances.txt openroad -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/dplace.odb
+	CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan.def \
+	    $(FLOORPLAN_CHECK) > $(BUILD)/check_floorplan.log 2>&1 || { grep "FAIL\|Error" $(BUILD)/check_floorplan.log; exit 1; }
+	CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) \
+	    $(FLOORPLAN_CHECK) > $(BUILD)/check_placed.log 2>&1 || { grep "FAIL\|Error" $(BUILD)/check_placed.log; exit 1; }
+	@grep -h "^CHECK" $(BUILD)/check_floorplan.log $(BUILD)/check_placed.log
+
+# Settings with the wrong aspect must stop the check.
+check-floorplan-bad: $(BUILD)/dplace.odb
+	@if CHECK_SETTINGS=tests/cases/settings_wrong_aspect.tcl CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan.def \
+	    $(FLOORPLAN_CHECK) > $(BUILD)/check_bad.log 2>&1; then \
+	    echo "the floorplan check passed a wrong aspect"; exit 1; fi
+	@grep "FAIL aspect" $(BUILD)/check_bad.log
+
+# PICTURE
+picture: $(BUILD)/dplace.odb
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/layout.png PICTURE_WIDTH=600 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	mkdir -p doc && cp $(BUILD)/layout.png doc/layout.png
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,28 @@
+source flow/common.tcl
+
+read_libraries
+read_db $build_dir/stitch.odb
+read_constraints $sdc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+require_clean_setup dplace
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+require_legal_placement dplace
+
+# REPORTS
+estimate_parasitics -placement
+set report $build_dir/dplace.timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_design_area >> $report
+report_cell_usage > $build_dir/dplace.cells.rpt
+
+save_stage dplace
+write_verilog $build_dir/dplace.v

@@ -1,0 +1,271 @@
+source flow/common.tcl
+
+read_libraries
+read_db $build_dir/place.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# CLOCK DOMAINS
+# A flop belongs to the clock port that its clock pin reaches back to, through
+# buffers, inverters and clock gates.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set fabric {}
+set core {}
+foreach inst [$block getInsts] {
+    if {![string match ${scan_cell_prefix}x* [[$inst getMaster] getName]]} continue
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    switch -- $source {
+        hclk { lappend fabric $inst }
+        clk { lappend core $inst }
+        default { error "[$inst getName]: clock pin reaches no clock port" }
+    }
+}
+set total [expr {[llength $fabric] + [llength $core]}]
+set length [expr {int(ceil(double($total) / $scan_chain_count))}]
+puts "SCAN [llength $fabric] fabric flops, [llength $core] core flops, $scan_chain_count chains of up to $length"
+if {[llength $fabric] > $length} {
+    error "the fabric flops do not fit into one chain of $length"
+}
+
+# CHAIN COLUMNS
+# Core flops are cut into vertical columns of equal count, one per chain, west to
+# east. Chains take their columns in the order of their scan_in pins along the south
+# edge. The chain whose column lies nearest the fabric flops takes them first, so
+# its column is shorter by their number.
+set chains {}
+for {set i 0} {$i < $scan_chain_count} {incr i} {
+    set pin [$block findBTerm "scan_in\[$i\]"]
+    set box [$pin getBBox]
+    lappend chains [list $i [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set chains [lmap entry [lsort -integer -index 1 $chains] { lindex $entry 0 }]
+
+set fabric_x 0
+foreach inst $fabric {
+    set fabric_x [expr {$fabric_x + [lindex [center $inst] 0]}]
+}
+set fabric_x [expr {[llength $fabric] ? $fabric_x / [llength $fabric] : 0}]
+
+set ordered [lsort -integer -index 1 [lmap inst $core { list $inst [lindex [center $inst] 0] }]]
+set ordered [lmap entry $ordered { lindex $entry 0 }]
+set core_count [llength $core]
+set base [expr {$core_count / $scan_chain_count}]
+set fabric_column -1
+set best_distance inf
+set start 0
+for {set column 0} {$column < $scan_chain_count} {incr column} {
+    set sample [lindex $ordered [expr {min($core_count - 1, $start + $base / 2)}]]
+    set distance [expr {abs([lindex [center $sample] 0] - $fabric_x)}]
+    if {$distance < $best_distance} {
+        set best_distance $distance
+        set fabric_column $column
+    }
+    incr start $base
+}
+
+# Chains share the flops within one. The fabric column gives up as many core
+# places as it has fabric flops.
+set targets {}
+for {set column 0} {$column < $scan_chain_count} {incr column} {
+    set size [expr {$total / $scan_chain_count + ($column < $total % $scan_chain_count)}]
+    if {$column == $fabric_column} {
+        set size [expr {$size - [llength $fabric]}]
+    }
+    lappend targets $size
+}
+
+# Each column runs north on its west half and back south on its east half, so that
+# the chain starts and ends at the south edge.
+proc serpentine {insts} {
+    set by_x [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [center $inst] 0] }]]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] { list [lindex $entry 0] [lindex [center [lindex $entry 0]] 1] }]
+    set east [lmap entry [lrange $by_x $half end] { list [lindex $entry 0] [lindex [center [lindex $entry 0]] 1] }]
+    concat [lmap entry [lsort -integer -index 1 $west] { lindex $entry 0 }] \
+        [lmap entry [lsort -integer -decreasing -index 1 $east] { lindex $entry 0 }]
+}
+
+# Fabric flops are taken nearest first from the chain's scan_in pin.
+proc nearest_first {insts x y} {
+    set path {}
+    while {[llength $insts]} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach inst $insts {
+            lassign [center $inst] ix iy
+            set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $index
+            }
+            incr index
+        }
+        set inst [lindex $insts $best]
+        lappend path $inst
+        lassign [center $inst] x y
+        set insts [lreplace $insts $best $best]
+    }
+    return $path
+}
+
+# STITCH
+set lockup_master [$db findMaster $lockup_cell]
+set start 0
+set column 0
+set lockups 0
+foreach chain $chains {
+    set size [lindex $targets $column]
+    set members [serpentine [lrange $ordered $start [expr {$start + $size - 1}]]]
+    incr start $size
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_$chain"]
+        $scan_in connect $previous
+    }
+
+    if {$column == $fabric_column && [llength $fabric]} {
+        set box [$scan_in getBBox]
+        set fabric_path [nearest_first $fabric [$box xMin] [$box yMin]]
+        foreach inst $fabric_path {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+
+        # The lockup latch holds the last fabric bit open through the low phase of
+        # hclk, so the first core flop can capture it whatever the skew between trees.
+        set last [lindex $fabric_path end]
+        set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
+        [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+        [$latch findITerm D] connect $previous
+        set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
+        [$latch findITerm Q] connect $previous
+        lassign [center $last] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        incr lockups
+    }
+
+    foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    # The scan output was tied low in the RTL; the last flop now drives it.
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+    incr column
+}
+puts "SCAN stitched [llength $chains] chains with $lockups lockup latch"
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate. Its loads are split by place into
+# clusters of at most scan_enable_fanout, each behind a buffer at its centre, and
+# the buffers are clustered again until the port drives few enough.
+proc split_by_place {items fanout} {
+    if {[llength $items] <= $fanout} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+        [split_by_place [lrange $sorted $half end] $fanout]
+}
+
+set scan_enable [$block findNet scan_en]
+set buffer_master [$db findMaster $scan_enable_buffer]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [center [$iterm getInst]] x y
+        lappend loads [list $iterm $x $y]
+    }
+}
+set level 0
+set buffers 0
+while {[llength $loads] > $scan_enable_fanout} {
+    set next {}
+    set cluster_index 0
+    foreach cluster [split_by_place $loads $scan_enable_fanout] {
+        set name scan_en_l${level}_$cluster_index
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set net [odb::dbNet_create $block $name]
+        set sum_x 0
+        set sum_y 0
+        foreach load $cluster {
+            lassign $load iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect $scan_enable
+        set x [expr {$sum_x / [llength $cluster]}]
+        set y [expr {$sum_y / [llength $cluster]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend next [list [$buffer findITerm A] $x $y]
+        incr cluster_index
+        incr buffers
+    }
+    set loads $next
+    incr level
+}
+puts "SCAN scan_en tree of $buffers buffers on $level levels"
+
+global_connect
+save_stage stitch
