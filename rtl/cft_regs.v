@@ -204,7 +204,7 @@ module cft_regs (
   assign map_wdata = cwdata;
 
   // READ AND DONE
-  // Register accesses finish in the creq cycle; map accesses with map_ack.
+  // Register accesses finish in the creq cycle, map accesses with map_ack.
   assign cdone = (creq & ~map_sel) | map_ack;
 
   wire [31:0] snapshot_word = snapshot_bits[32 * caddr[5:2] +: 32];
