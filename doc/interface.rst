@@ -213,9 +213,9 @@ The slave follows AMBA 3 AHB-Lite with a 32-bit data bus and a 12-bit byte addre
 
 - A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high. IDLE and BUSY transfers get a zero-wait OKAY response.
 - A transfer with ``hsize`` other than 2 (word), an address with ``haddr[1:0]`` other than 0, or an address outside the map below gets an ERROR response (two cycles, as the protocol requires) and has no effect.
-- Accesses to core registers and to the backend map cross into the core clock and take wait states (``hreadyout`` low), typically 8 to 12 ``hclk`` cycles.
+- Accesses to core registers and to the backend map cross into the core clock and take wait states (``hreadyout`` low). A register access takes 7 to 8 ``hclk`` cycles from its address phase to the end of its data phase, a map access 8 to 10. ``STATUS`` and IDLE or BUSY transfers take no wait state, and an ERROR response takes the protocol's two cycles.
 - While the core is in reset or in its start-up sweep, every access except to ``STATUS`` gets an ERROR response and has no effect.
-- Every register field that is not listed reads as 0 and ignores writes.
+- Every register field that is not listed reads as 0 and ignores writes. Writes to read-only registers and reads of write-only ones complete with OKAY.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -350,7 +350,7 @@ Fabric reset (``hresetn``) alone:
 
 - The AHB slave is idle from the first ``hclk`` edge with ``hresetn`` low, and takes a transfer in the first cycle after ``hresetn`` rises.
 - A transfer that was open when the reset came is dropped without a response. If it was a write and the core had already taken the request, the write takes effect with its full, correct data; otherwise it has no effect. A register or map word is never written with partial or cleared data.
-- A transfer that starts right after the release waits (``hreadyout`` low) until the core side has finished any request that the reset cut short, then completes normally.
+- A transfer that starts right after the release completes normally. The core finishes a request that the reset cut short within about 12 ``clk`` cycles, well inside the minimum reset length, and the fabric side raises a new request only once it sees the core's acknowledge low.
 - The core, its tables and the header and verdict ports keep running.
 
 Both resets together: the block starts as after a core reset, and the first AHB transfer after ``hresetn`` rises gets ERROR until ``STATUS.core_ready`` is 1.

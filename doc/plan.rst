@@ -200,11 +200,11 @@ Slot schedule
    * - Stage
      - Work
    * - S0
-     - Port register holds the slice (loaded at E0 under a clock gate)
+     - Port register holds the slice (loaded at E0 under a clock gate). TPID and EtherType compares, tag count, L3 fields, UDP offset.
    * - S1
-     - VLAN count, L3 type, IPv4 header length, L4 offset
+     - L3 checks, UDP window, service-port compare
    * - S2
-     - UDP ports, QUIC form, DCID offset and length
+     - QUIC form, DCID offset and length, length checks, ``LEN<r>`` sampled
    * - S3
      - DCID and 5-tuple extraction, setting select, key and halves latched for this header
    * - S4
@@ -217,6 +217,8 @@ Slot schedule
      - Write data held in registers at the macro pins; session and tuple writes at E8
    * - S8
      - Verdict formatted, east port register loaded at E9
+
+Parsing starts in S0 from the port register itself, since a stage that only copied the slice would add 545 flops that do nothing. Slice bytes 3 and 7 (the low byte of a VLAN tag's TCI, or the IPv4 DSCP byte) are used by no rule, so they stay unread.
 
 Every session and tuple macro is read only at odd edges and written only at even edges. Header h + 1 reads at h's E7, one edge before h writes at E8, so its S6 merges h's writes (one session way, up to two tuple entries). Header h + 2 reads after them, and one level of bypass is enough. The backend map is read by headers at even edges. Its odd edges serve AHB reads and writes, so the fabric never stalls the header path. The start-up sweep writes row i of all 18 macros in cycle i after the core reset ends.
 
@@ -271,7 +273,7 @@ Clocks, resets and crossings
    * - address, write flag, write data
      - qualified
      - Held while ``req`` is up, enable from the synchronized ``req``
-   * - read data, error
+   * - read data
      - qualified
      - Held while ``ack`` is up, enable from the synchronized ``ack``
 
