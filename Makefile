@@ -24,6 +24,7 @@ define stamp
 $(BUILD)/$(1).inputs: $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha1sum $(2) > $$@.new
+	@echo "parameters $(CFT_PARAMETERS)" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -60,6 +60,37 @@ proc require_legal_placement {stage} {
     }
 }
 
+# Every macro must be fixed inside the core, on the manufacturing grid and clear of
+# the others, or the stage stops.
+proc require_legal_macros {stage} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is not fixed after $stage"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core after $stage"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            error "macro $name is off the manufacturing grid after $stage"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macros $name and $other overlap after $stage"
+            }
+        }
+        lappend boxes $name $box
+    }
+}
+
 proc require_power_grid {args} {
     foreach net {VDD VSS} {
         if {[catch {check_power_grid -net $net {*}$args} message]} {

@@ -10,15 +10,17 @@ require_clean_setup dplace
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 require_legal_placement dplace
+require_legal_macros dplace
 
 # REPORTS
 estimate_parasitics -placement
 set report $build_dir/dplace.timing.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
-report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $report
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_wns -digits 1 >> $report
 report_design_area >> $report

@@ -123,6 +123,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+require_legal_macros floorplan
 
 # ROWS, KEEP-OUTS AND TAPS
 # Rows stop one halo short of every macro edge. The channel rows that remain hold the

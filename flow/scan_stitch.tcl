@@ -148,6 +148,22 @@ proc nearest_first {insts x y} {
     return $path
 }
 
+# Tie cells and port buffers that fed a scan output go once nothing reads them.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} {
+            return
+        }
+        set inst [[lindex $iterms 0] getInst]
+        set input [$inst findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # STITCH
 set lockup_master [$db findMaster $lockup_cell]
 set start 0
@@ -160,11 +176,18 @@ foreach chain $chains {
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$chain"]
-        $scan_in connect $previous
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $port_net
     }
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] scan_in_buffer_$chain]
+    set previous [odb::dbNet_create $block scan_in_$chain]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $previous
+    set box [$scan_in getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] + $dbu}]
+    $buffer setPlacementStatus PLACED
 
     if {$column == $fabric_column && [llength $fabric]} {
         set box [$scan_in getBBox]
@@ -193,15 +216,19 @@ foreach chain $chains {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # The scan output was tied low in the RTL; the last flop now drives it.
+    # The scan output was tied low in the RTL. The last flop now drives it through
+    # a port buffer next to the pin.
     set tie_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
-        set tie [[lindex [$tie_net getITerms] 0] getInst]
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tie_net
-    }
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] scan_out_buffer_$chain]
+    set out_net [odb::dbNet_create $block scan_out_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $scan_out connect $out_net
+    set box [$scan_out getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] + $dbu}]
+    $buffer setPlacementStatus PLACED
+    remove_dead_drivers $tie_net
     incr column
 }
 puts "SCAN stitched [llength $chains] chains with $lockups lockup latch"
@@ -265,7 +292,21 @@ while {[llength $loads] > $scan_enable_fanout} {
     set loads $next
     incr level
 }
-puts "SCAN scan_en tree of $buffers buffers on $level levels"
+# One root buffer stands at the port, so the pin sees a single load.
+set root [odb::dbInst_create $block $buffer_master scan_en_root]
+set root_net [odb::dbNet_create $block scan_en_root]
+foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root findITerm Y] connect $root_net
+[$root findITerm A] connect $scan_enable
+set box [[$block findBTerm scan_en] getBBox]
+$root setLocation [$box xMin] [expr {[$box yMin] + $dbu}]
+$root setPlacementStatus PLACED
+incr buffers
+puts "SCAN scan_en tree of $buffers buffers on [expr {$level + 1}] levels"
 
 global_connect
 save_stage stitch

@@ -72,6 +72,7 @@ set m5_strap_offset 0.5
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_L
 
 # SCAN
 set scan_chain_count 16

@@ -210,7 +210,7 @@ if {$stage eq "placed"} {
     close $channel
 
     # The next link of a chain is the one SI pin, or lockup latch, that a net
-    # reaches through buffers alone.
+    # reaches through buffers and inverters alone, as repair may leave them.
     proc next_links {net} {
         global scan_cell_prefix lockup_cell
         set links {}
@@ -229,7 +229,7 @@ if {$stage eq "placed"} {
                     lappend links $inst
                 } elseif {$pin eq "D" && $master eq $lockup_cell} {
                     lappend links $inst
-                } elseif {$pin eq "A" && [string match BUF* $master]} {
+                } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
                     lappend nets [[$inst findITerm Y] getNet]
                 }
             }
