@@ -210,6 +210,8 @@ module cft_session (
   // S5 COMPARE
   // The header before this one writes at the edge after this read, so its
   // session write is taken from the write registers instead of the macro.
+  // The way it hits is found in S4 and registered, to keep the compare of
+  // the two sets off the read path.
   wire [3:0]  way_valid;
   wire [3:0]  way_live;
   wire [3:0]  way_match;
@@ -220,7 +222,7 @@ module cft_session (
   wire [3:0]  way_bound;
   wire [43:0] way_binding;
 
-  wire bypass_row = write_en & (write_set == lookup_set);
+  reg  [3:0]  bypass_way;
 
   genvar way;
   genvar other;
@@ -229,7 +231,7 @@ module cft_session (
   generate
     for (way = 0; way < 4; way = way + 1) begin : g_compare
       wire [63:0] stored = lookup_set[8] ? ram_rdata[64 * (way + 4) +: 64] : ram_rdata[64 * way +: 64];
-      wire [63:0] entry  = (bypass_row & (write_way == way)) ? write_data : stored;
+      wire [63:0] entry  = bypass_way[way] ? write_data : stored;
       wire        live   = entry[63] & (entry[62:61] != 2'd3) & live_stamp(entry[8:0], window_low, now_q, window_wraps);
 
       reg         valid_q;
@@ -387,6 +389,10 @@ module cft_session (
 
   wire [3:0] hit_code  = migrate ? CODE_MIGRATED : CODE_HIT;
   wire [3:0] miss_code = map_valid ? (evict ? CODE_NEW_EVICT : CODE_NEW) : CODE_NO_BACKEND;
+
+  always @(posedge clk) begin
+    bypass_way <= {4{session_write & (decide_set == cid_set)}} & pick;
+  end
 
   // S7 WRITE REGISTERS
   // Loaded with zero while the start-up sweep runs, since the sweep writes

@@ -153,8 +153,14 @@ module cft_tuple (
   // S5 COMPARE
   // The header before this one writes at the edge after this read, so its
   // drop and insert are taken from the write registers instead of the macro.
-  wire insert_row = insert_q & (insert_set == read_set);
-  wire drop_row   = drop_q & (drop_set_q == read_set);
+  // The ways they hit are found in S4 and registered.
+  reg [3:0] insert_hit;
+  reg [3:0] drop_hit;
+
+  always @(posedge clk) begin
+    insert_hit <= {4{insert_en & (tuple_set == tup_set)}} & (4'd1 << insert_way);
+    drop_hit   <= {4{drop_en & (drop_set == tup_set)}} & (4'd1 << drop_way);
+  end
 
   wire [15:0] way_holds;                // tuple way v holds session way w at 4v + w
   wire [3:0]  way_free;
@@ -165,8 +171,8 @@ module cft_tuple (
   generate
     for (way = 0; way < 4; way = way + 1) begin : g_compare
       wire [31:0] stored   = read_set[8] ? ram_rdata[32 * (way + 4) +: 32] : ram_rdata[32 * way +: 32];
-      wire        fresh    = insert_row & (insert_way_q == way);
-      wire        dropped  = drop_row & (drop_way_q == way);
+      wire        fresh    = insert_hit[way];
+      wire        dropped  = drop_hit[way];
       wire        valid    = fresh | (~dropped & stored[31]);
       wire [19:0] tag      = fresh ? write_tag : stored[30:11];
       wire [10:0] location = fresh ? write_location : stored[10:0];

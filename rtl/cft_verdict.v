@@ -105,40 +105,47 @@ module cft_verdict (
   end
 
   // COUNTER EVENTS
-  reg       accept_q;
-  reg       unplaced_q;
-  reg       hashed_q;
-  reg [2:0] expired_q;
+  // Registered apart from the port register, so that the counter adders see
+  // a flop and the east pins carry no internal load.
+  wire [11:0] code_counted = {code == 4'd15, code == 4'd14, code == 4'd13, code == 4'd12,
+                              code == 4'd11, code == 4'd10, code == 4'd9, code == 4'd8,
+                              code == 4'd3, code == 4'd2, code == 4'd1, code == 4'd0};
+
+  reg        accept_q;
+  reg [11:0] code_q;
+  reg        unplaced_q;
+  reg        hashed_q;
+  reg [2:0]  expired_q;
 
   always @(posedge clk) begin
     if (!rst_core_n) begin
       accept_q   <= 1'b0;
+      code_q     <= 12'd0;
       unplaced_q <= 1'b0;
       hashed_q   <= 1'b0;
       expired_q  <= 3'd0;
     end else begin
       accept_q   <= accept;
+      code_q     <= {12{valid_s8}} & code_counted;
       unplaced_q <= valid_s8 & tracked & result_unplaced;
       hashed_q   <= valid_s8 & tracked & ~decoded_b;
       expired_q  <= expired_count;
     end
   end
 
-  wire [3:0] code_out = vrd_data[63:60];
-
   assign cnt_add[2:0]   = {2'd0, accept_q};
-  assign cnt_add[5:3]   = {2'd0, vrd_valid & (code_out == 4'd0)};
-  assign cnt_add[8:6]   = {2'd0, vrd_valid & (code_out == 4'd1)};
-  assign cnt_add[11:9]  = {2'd0, vrd_valid & (code_out == 4'd2)};
-  assign cnt_add[14:12] = {2'd0, vrd_valid & (code_out == 4'd3)};
-  assign cnt_add[17:15] = {2'd0, vrd_valid & (code_out == 4'd8)};
-  assign cnt_add[20:18] = {2'd0, vrd_valid & (code_out == 4'd9)};
-  assign cnt_add[23:21] = {2'd0, vrd_valid & (code_out == 4'd10)};
-  assign cnt_add[26:24] = {2'd0, vrd_valid & (code_out == 4'd11)};
-  assign cnt_add[29:27] = {2'd0, vrd_valid & (code_out == 4'd12)};
-  assign cnt_add[32:30] = {2'd0, vrd_valid & (code_out == 4'd13)};
-  assign cnt_add[35:33] = {2'd0, vrd_valid & (code_out == 4'd14)};
-  assign cnt_add[38:36] = {2'd0, vrd_valid & (code_out == 4'd15)};
+  assign cnt_add[5:3]   = {2'd0, code_q[0]};
+  assign cnt_add[8:6]   = {2'd0, code_q[1]};
+  assign cnt_add[11:9]  = {2'd0, code_q[2]};
+  assign cnt_add[14:12] = {2'd0, code_q[3]};
+  assign cnt_add[17:15] = {2'd0, code_q[4]};
+  assign cnt_add[20:18] = {2'd0, code_q[5]};
+  assign cnt_add[23:21] = {2'd0, code_q[6]};
+  assign cnt_add[26:24] = {2'd0, code_q[7]};
+  assign cnt_add[29:27] = {2'd0, code_q[8]};
+  assign cnt_add[32:30] = {2'd0, code_q[9]};
+  assign cnt_add[35:33] = {2'd0, code_q[10]};
+  assign cnt_add[38:36] = {2'd0, code_q[11]};
   assign cnt_add[41:39] = {2'd0, unplaced_q};
   assign cnt_add[44:42] = expired_q;
   assign cnt_add[47:45] = {2'd0, hashed_q};
