@@ -329,9 +329,9 @@ The slave follows AMBA 3 AHB-Lite with a 32-bit data bus and a 12-bit byte addre
    * - 14
      - Sessions marked expired by the age sweep
    * - 15
-     - Headers whose backend-map index came from the connection-ID hash
+     - Headers that looked the tables up (codes 0 to 3 and NO_BACKEND) whose backend-map index came from the connection-ID hash
 
-Counters are 32 bits wide and wrap. Counters 0 to 13 and 15 count a header when its verdict leaves the block. Counter 0 counts when the header is accepted. Counters are cleared by a core reset only.
+Counters are 32 bits wide and wrap. Counter 0 counts a header one cycle after it is accepted, counters 1 to 13 and 15 one cycle after its verdict leaves, and counter 14 one cycle after the sweep's write. Counters are cleared by a core reset only.
 
 Resets
 ------

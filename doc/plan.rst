@@ -160,7 +160,7 @@ The backend-map entry is the ``MAP<i>`` register word.
 Session and tuple rules
 -----------------------
 
-A tick counter ``now`` of 9 bits counts ticks of (``TICK`` + 1) x 256 cycles. The age of a session entry is (now - stamp) mod 512. A way is live when it is valid, its state is not 3 and its age is at most ``TIMEOUT``. It is dead when it is valid but not live.
+A tick counter ``now`` of 9 bits counts ticks of (``TICK`` + 1) x 256 cycles from 0 at the end of the core reset. A header uses the value of ``now`` in its S4 cycle, both for its live checks and for the stamps it writes. The age of a session entry is (now - stamp) mod 512. A way is live when it is valid, its state is not 3 and its age is at most ``TIMEOUT``. It is dead when it is valid but not live.
 
 For a trackable header with CID set s and tag g, tuple set t and tag u:
 
@@ -172,7 +172,7 @@ For a trackable header with CID set s and tag g, tuple set t and tag u:
 6. No match: the backend-map entry is read. If it is not valid, the verdict is NO_BACKEND and nothing is written. Otherwise the victim way is the lowest invalid way, or else the lowest dead way, or else the live way with the largest age (lowest way on a tie), which gives NEW_EVICT instead of NEW. A valid victim that is bound has its binding dropped. The new entry is valid, state 0, tag g, the map's port and backend, stamp now, and its binding inserted as in 7.
 7. Insert into tuple set t: when the drop lies in set t, the insert takes the dropped way as one write. Otherwise it takes the lowest invalid way of set t, leaving out the dropped way's memory (same way and same bank as the drop). With no such way the binding is not placed, the session is stored unbound and counter 13 counts it. The new tuple entry is valid, tag u and session location (s, w).
 
-A drop writes the tuple entry with valid 0 and the other bits unchanged. A binding is removed only by its own session, and an insert never replaces a valid tuple entry, so a bound session's binding location always points at its own binding. Several sessions may bind one tuple, which is the normal case when a client moves from its own connection ID to one issued by the server over the same 5-tuple.
+A drop writes the tuple entry with valid 0. The other bits of an invalid tuple entry are never used. A binding is removed only by its own session, and an insert never replaces a valid tuple entry, so a bound session's binding location always points at its own binding. Several sessions may bind one tuple, which is the normal case when a client moves from its own connection ID to one issued by the server over the same 5-tuple.
 
 Rates. A CID tag of 27 bits gives a false hit with probability about 4 x 2^-27 (3 x 10^-8) for a lookup of a new flow in a full set. A false hit is taken as a migration of the other flow's session, with that session's backend. At full load, random hashing puts about Poisson(4) bindings on each tuple set, and about 20% of sessions stay unbound. An unbound session retries its insert on each of its headers and never reports a migration.
 
