@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow from an empty build folder on the sources of the
+commit named. Timing is at SS in function mode with the 5% derates, 10% on the
+SRAMs, and the setup and hold uncertainty. Until the clock tree is built the
+clocks are ideal, so these figures are estimates. Area is standard-cell area
+without taps, and cells leave out taps and macros, as sign-off counts them. DRC is
+counted once the design is routed.
+
+=============  ================  =========  ========  =========  ========  =====  =========  ======  =======  ======================
+Run            Stage reached     WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area um2   Cells   Commit   Record
+=============  ================  =========  ========  =========  ========  =====  =========  ======  =======  ======================
+size-4         synthesis         +2         0         n/a        n/a       n/a    3,432      21,200  af64cd6  Sizing
+size-2         detailed place    +77.3      0         +10.7      0.099     n/a    4,256      24,491  af64cd6  Sizing
+place-bare     detailed place    -25.1      -53.4     +11.2      0.100     n/a    4,179      23,899  af64cd6  Placed timing
+place-1        detailed place    +145.4     0         +11.2      0.100     n/a    4,207      23,896  af64cd6  Placed timing
+ci-faults      stopped as meant  n/a        n/a       n/a        n/a       n/a    n/a        n/a     26566dc  CI faults
+=============  ================  =========  ========  =========  ========  =====  =========  ======  =======  ======================
+
+The slack of ``size-4`` is synthesis's own estimate of the layout.
+``size-2`` is the flow with ``FEISTEL_UNROLL`` set to 2 for synthesis only.
+``place-bare`` is ``place-1`` without setup repair at detailed placement.
+``place-1`` is the run of record, and the floorplan record derives its die.
