@@ -102,7 +102,7 @@ for {set column 0} {$column < $scan_chain_count} {incr column} {
     incr start $base
 }
 
-# Chains share the flops within one. The fabric column gives up as many core
+# Chain lengths differ by one at most. The fabric column gives up as many core
 # places as it has fabric flops.
 set targets {}
 for {set column 0} {$column < $scan_chain_count} {incr column} {
