@@ -11,11 +11,15 @@ include tools/tools.mk
 
 EQCHECK_LIBS = $(shell tclsh scripts/library_list.tcl SS)
 
-.PHONY: all synth floorplan pdn scan_swap place stitch dplace ci-flow eqcheck early \
+.PHONY: all ci synth floorplan pdn scan_swap place stitch dplace ci-flow eqcheck early \
     check-floorplan check-floorplan-bad picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
 
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs changes. Each stage
@@ -96,3 +100,5 @@ picture: $(BUILD)/dplace.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/late.mk

@@ -1,6 +1,6 @@
 // Connection-ID flow tracker of one 400GbE port.
 module cft #(
-  parameter FEISTEL_UNROLL = 4          // 4, or 2 with each round pair used twice
+  parameter FEISTEL_UNROLL = 2          // 2, with each round pair used twice, or 4
 ) (
   input  wire         clk,
   input  wire         hclk,
