@@ -1,0 +1,132 @@
+# LATE STAGES
+# Clock tree, routing, ECO and the hand-off views, after detailed placement.
+SHIFT_SDC := constraints/cft_shift.sdc
+FINAL := $(BUILD)/final
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(shell tclsh scripts/layout_files.tcl platform)
+MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_256x32.v
+LATE_INPUTS := $(FLOW_COMMON) flow/scenes.tcl $(CONSTRAINTS) tools/late.mk
+
+include tools/late.mk
+
+.PHONY: cts groute route eco final gds views clock-report own-checks scan-sim xprop-sim \
+    own-script-tests clock-report-bad own-checks-bad scan-sim-bad xprop-sim-bad signoff
+
+$(eval $(call stamp,cts,$(BUILD)/dplace.odb flow/cts.tcl $(LATE_INPUTS)))
+$(eval $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl $(LATE_INPUTS)))
+$(eval $(call stamp,eco,$(BUILD)/route.odb flow/eco.tcl $(LATE_INPUTS)))
+$(eval $(call stamp,final,$(BUILD)/eco.odb flow/final.tcl $(LATE_INPUTS)))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call run-late-layout,cts,flow/cts.tcl)
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(call run-late-layout,route,flow/route.tcl)
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(call run-late-layout,eco,flow/eco.tcl)
+$(FINAL)/$(DESIGN).def: $(BUILD)/final.inputs
+	$(call run-late-layout,final,flow/final.tcl)
+
+# The global route alone, to judge congestion and slack before the detailed route.
+groute: $(BUILD)/cts.odb
+	$(call run-late-layout,global_route,flow/route.tcl,FLOW_STOP_AFTER_GLOBAL=1)
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(FINAL)/$(DESIGN).def
+
+# GDS
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(shell tclsh scripts/layout_files.tcl lefs),--lef $(lef)) \
+	    $(foreach gds,$(shell tclsh scripts/layout_files.tcl gds),--gds $(gds)) \
+	    --allow-empty 'fakeram.*' --top $(DESIGN) --out $@ > $(FINAL)/gds.log 2>&1 \
+	    || { tail -5 $(FINAL)/gds.log; exit 1; }
+
+gds: $(FINAL)/$(DESIGN).gds
+
+# TIMING VIEWS
+# Each corner's Liberty is written from constraints without set_driving_cell.
+VIEW_CORNERS := SS TT FF
+VIEW_SDC := $(FINAL)/views/$(DESIGN)_func.sdc
+
+$(FINAL)/views/cft_common.tcl: constraints/cft_common.tcl
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+$(VIEW_SDC): $(FUNC_SDC) $(FINAL)/views/cft_common.tcl
+	sed 's|constraints/cft_common.tcl|$(FINAL)/views/cft_common.tcl|' $< > $@
+	! grep -h set_driving_cell $@ $(FINAL)/views/cft_common.tcl
+
+$(FINAL)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).def $(VIEW_SDC) flow/views.tcl
+	$(call run-view,$*)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib) $(FINAL)/$(DESIGN).gds
+
+# OWN SIGN-OFF SCRIPTS
+clock-report: $(FINAL)/$(DESIGN).def
+	@status=0; \
+	for corner in SS FF; do \
+	    $(call run-clock-report,$$corner,$(FINAL)/clock_$$corner.rpt) || status=1; \
+	    cat $(FINAL)/clock_$$corner.rpt; \
+	done; exit $$status
+
+own-checks: $(FINAL)/$(DESIGN).def
+	@status=0; \
+	$(call run-own-checks,floorplan,$(BUILD)/floorplan.def,$(FINAL)/own_floorplan.rpt) || status=1; \
+	$(call run-own-checks,final,$(FINAL)/$(DESIGN).def,$(FINAL)/own_final.rpt) || status=1; \
+	cat $(FINAL)/own_floorplan.rpt $(FINAL)/own_final.rpt; exit $$status
+
+SCAN_DIR := $(FINAL)/scan_sim
+scan-sim: $(FINAL)/$(DESIGN).def
+	$(PYTHON_EXE) scripts/scan_sim.py --netlist $(FINAL)/$(DESIGN).v --top $(DESIGN) \
+	    --stdcell $(PLATFORM_DIR)/verilog/stdcell --out $(SCAN_DIR)
+	$(call run-sim,$(DESIGN)_scan_tb,$(SCAN_DIR)/sim.log,$(SCAN_DIR)/scan_tb.sv $(SCAN_DIR)/cells.v \
+	    $(FINAL)/$(DESIGN).v $(MACRO_MODELS)) || { grep -h "SCAN\|rror" $(SCAN_DIR)/sim.log | tail -20; exit 1; }
+	@grep -h "^SCAN" $(SCAN_DIR)/sim.log
+
+XPROP_DIR := $(BUILD)/xprop
+xprop-sim: $(RTL_FILES) scripts/xprop_sim.sv
+	$(PYTHON_EXE) scripts/cell_models.py --stdcell $(PLATFORM_DIR)/verilog/stdcell --out $(XPROP_DIR)/cells.v
+	$(call run-sim,$(DESIGN)_xprop_tb,$(XPROP_DIR)/sim.log,$(RTL_FILES) $(XPROP_DIR)/cells.v \
+	    $(MACRO_MODELS) scripts/xprop_sim.sv) || { grep -h "XPROP\|rror" $(XPROP_DIR)/sim.log | tail -20; exit 1; }
+	@grep -h "^XPROP" $(XPROP_DIR)/sim.log
+
+# Each own script must fail on its case in tests/cases.
+own-script-tests: clock-report-bad own-checks-bad scan-sim-bad xprop-sim-bad
+
+clock-report-bad: $(FINAL)/$(DESIGN).def
+	@if $(call run-clock-report,SS,$(FINAL)/clock_bad.rpt,CLOCK_LIMITS=tests/cases/clock_window_late.tcl); then \
+	    echo "the clock report passed a window that no flop meets"; exit 1; fi
+	@grep -h "^MISS" $(FINAL)/clock_bad.rpt
+
+own-checks-bad:
+	@mkdir -p $(BUILD)
+	@if $(call run-own-checks,final,tests/cases/own_checks_slvt.def,$(BUILD)/own_bad.rpt); then \
+	    echo "the own checks passed a layout of SLVT cells and hold buffers"; exit 1; fi
+	@grep -h "^FAIL" $(BUILD)/own_bad.rpt
+
+scan-sim-bad:
+	@$(PYTHON_EXE) scripts/scan_sim.py --netlist tests/cases/scan_chain_broken.v --top $(DESIGN) \
+	    --stdcell $(PLATFORM_DIR)/verilog/stdcell --out $(BUILD)/scan_bad > /dev/null
+	@if $(call run-sim,$(DESIGN)_scan_tb,$(BUILD)/scan_bad/sim.log,$(BUILD)/scan_bad/scan_tb.sv \
+	    $(BUILD)/scan_bad/cells.v tests/cases/scan_chain_broken.v); then \
+	    echo "the scan simulation passed a broken chain"; exit 1; fi
+	@grep -h "failed" $(BUILD)/scan_bad/sim.log
+
+xprop-sim-bad:
+	@mkdir -p $(BUILD)/xprop_bad
+	@if $(call run-sim,$(DESIGN)_xprop_tb,$(BUILD)/xprop_bad/sim.log,tests/cases/xprop_unreset.v scripts/xprop_sim.sv); then \
+	    echo "the four-state simulation passed an output that no reset sets"; exit 1; fi
+	@grep -h "^XPROP" $(BUILD)/xprop_bad/sim.log
+
+# SIGN-OFF
+# Everything again from a clean build, then the sign-off command and the
+# project's own scripts. Every step runs, and any failure fails the target.
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	for check in clock-report own-checks scan-sim xprop-sim; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
