@@ -267,8 +267,10 @@ while {[llength $loads] > $scan_enable_fanout} {
     set next {}
     set cluster_index 0
     foreach cluster [split_by_place $loads $scan_enable_fanout] {
+        # Buffer and net take different names, since a netlist reader refuses a cell
+        # named like a wire.
         set name scan_en_l${level}_$cluster_index
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         set sum_x 0
         set sum_y 0
@@ -293,7 +295,7 @@ while {[llength $loads] > $scan_enable_fanout} {
     incr level
 }
 # One root buffer stands at the port, so the pin sees a single load.
-set root [odb::dbInst_create $block $buffer_master scan_en_root]
+set root [odb::dbInst_create $block $buffer_master scan_en_root_buffer]
 set root_net [odb::dbNet_create $block scan_en_root]
 foreach load $loads {
     set iterm [lindex $load 0]

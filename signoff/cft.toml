@@ -2,10 +2,13 @@ include = "signoff/cft.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/cft/synth/cft.v"
-def = "build/cft/final/cft.def"
-gds = "build/cft/final/cft.gds"
+def = "build/cft/$layout.def"
+gds = "build/cft/final.gds"
 
 # MODES
 
@@ -26,6 +29,23 @@ model = ["tb/macros/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[448]", "hdr_data[449]", "hdr_data[450]", "hdr_data[451]", "hdr_data[452]", "hdr_data[453]", "hdr_data[454]", "hdr_data[455]", "hdr_data[480]", "hdr_data[481]", "hdr_data[482]", "hdr_data[483]", "hdr_data[484]", "hdr_data[485]", "hdr_data[486]", "hdr_data[487]"]
+reason = "slice bytes 3 and 7 (a VLAN tag's low TCI byte, the IPv4 DSCP byte or the IPv6 traffic class) are used by no parsing rule"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave decides on htrans[1] alone, serving SEQ as NONSEQ and BUSY as IDLE, as a slave without burst state may"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the chain crosses from hclk flops to clk flops"
 
 # SCAN
 
@@ -48,3 +68,23 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift mode test_mode routes the pin straight to the flops so that the tester controls the reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_q"]
+reason = "four-phase request from the fabric half, through u_bridge.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack_q", "u_ctrl.core_ready"]
+reason = "four-phase acknowledge and core status from the core half, through u_bridge.u_ack_sync and u_bridge.u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_write_q", "u_bridge.held_word_q", "u_bridge.held_wdata_q"]
+reason = "write flag, address and write data held while the request is up, taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.read_data_q"]
+reason = "read data held while the acknowledge is up, taken under the synchronized acknowledge"
