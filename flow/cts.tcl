@@ -12,12 +12,15 @@ set delay_buffer BUFx12_ASAP7_75t_L
 set skew_limit 30                    ;# ps at SS, flops of one clock
 set tree_target 290                  ;# ps, mean flop arrival at SS before routing
 set sram_lead 40                     ;# ps ahead of the mean flop arrival at SS
-set sram_window 8                    ;# ps either side of the aim
-set sram_clock_buffer BUFx6f_ASAP7_75t_L
-set sram_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set sram_buffer_delay 25             ;# ps at SS into one macro pin
-set wire_penalty 0.3                 ;# ps of cost per um from the tap to the SRAM buffer
-set tap_reach 90                     ;# um, longest wire from a tap to the SRAM buffer
+set sram_window 6                    ;# ps either side of the aim
+set sram_driver_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_driver_delay 15             ;# ps at SS of the fastest driver into one macro pin
+set sram_stage_cell BUFx2_ASAP7_75t_L
+set sram_stage_delay 12              ;# ps at SS of one delay buffer
+set sram_stages 10                   ;# most delay buffers ahead of one driver
+set wire_delay 0.1                   ;# ps per um from the tap to the driver, estimated
+set wire_penalty 0.2                 ;# ps of cost per um from the tap to the driver
+set macros_per_net 3
 
 # Hold buffers may also be the kit's delay cells, which the placement stages bar.
 set hold_margin 10
@@ -94,10 +97,11 @@ while {$added < 10 && abs($mean + $step - $tree_target) < abs($mean - $tree_targ
 }
 
 # SRAM CLOCK TAPS
-# A macro clock pin loads 25 fF, as much as fifty flops, so each one gets a
-# buffer of its own at the pin. The buffer input joins the tree at the tap
-# whose arrival, less the wire to it, comes nearest the aim. Misses are
-# measured and the tap is chosen again with the error taken off.
+# A macro clock pin loads 25 fF, as much as fifty flops, so each macro gets a
+# driver of its own at the pin. The driver is fed from a tree net that is
+# early enough, and delay buffers ahead of the driver then bring the pin to
+# the aim: a whole buffer for a large error, a driver size for a small one.
+# Each change is measured before the next.
 proc tree_taps {root_name} {
     global dbu
     set taps {}
@@ -126,20 +130,45 @@ proc tree_taps {root_name} {
     return $taps
 }
 
+proc sram_error {inst_name} {
+    global aim
+    set pin [get_pins $inst_name/clk]
+    expr {[dict get [clock_arrivals clk func_SS $pin] [get_full_name $pin]] - $aim}
+}
+
+# The last delay buffer stands right ahead of the driver: the driver takes
+# its input net back, and the buffer and its output net go.
+proc remove_stage {name driver} {
+    set block [ord::get_db_block]
+    set stage [$block findInst $name]
+    set input_net [[$stage findITerm A] getNet]
+    set output_net [[$stage findITerm Y] getNet]
+    set driver_input [$driver findITerm A]
+    $driver_input disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output_net
+    $driver_input connect $input_net
+}
+
+proc place_of {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] ok x y
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
 set aim [expr {$mean - $sram_lead}]
+set fastest [expr {[llength $sram_driver_sizes] - 1}]
 set sram_index 0
-set correction {}
 dict for {inst_name root} $sram_pins {
     set iterm [[$block findInst $inst_name] findITerm clk]
-    lassign [$iterm getAvgXY] ok px py
     $iterm connect [$block findNet $root]
-    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $inst_name/clk] \
-        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
-        -buffer_name sram_clk_$sram_index -net_name sram_clk_$sram_index]
-    dict set sram_buffers $inst_name [get_full_name $buffer]
-    dict set correction $inst_name 0
+    set driver [insert_buffer -buffer_cell [lindex $sram_driver_sizes $fastest] -load_pins [list $inst_name/clk] \
+        -location [place_of $iterm] -buffer_name sram_clk_$sram_index -net_name sram_clk_$sram_index]
+    dict set sram_drivers $inst_name [get_full_name $driver]
+    dict set driver_size $inst_name $fastest
     incr sram_index
 }
+
 set taps {}
 foreach root [lsort -unique [dict values $sram_pins]] {
     set pins [tree_taps $root]
@@ -150,82 +179,97 @@ foreach root [lsort -unique [dict values $sram_pins]] {
     }]
 }
 
-proc sram_errors {} {
-    global chosen aim
-    set errors {}
-    dict for {inst_name best} $chosen {
-        set pin [get_pins $inst_name/clk]
-        set arrival [dict get [clock_arrivals clk func_SS $pin] [get_full_name $pin]]
-        dict set errors $inst_name [expr {$arrival - $aim}]
-    }
-    return $errors
-}
-
-set pending [dict keys $sram_pins]
-for {set round 1} {$round <= 3 && [llength $pending]} {incr round} {
-    foreach inst_name $pending {
-        set root [dict get $sram_pins $inst_name]
-        set input [[$block findInst [dict get $sram_buffers $inst_name]] findITerm A]
-        lassign [$input getAvgXY] ok bx by
-        set bx [expr {double($bx) / $dbu}]
-        set by [expr {double($by) / $dbu}]
-        set want [expr {$aim - $sram_buffer_delay - [dict get $correction $inst_name]}]
-        set best {}
-        foreach tap [dict get $taps $root] {
-            lassign $tap pin net x y arrival
-            if {$net eq $root || [string match clk_delayed_* $net] || [string match sram_clk_* $net]} continue
-            set distance [expr {abs($x - $bx) + abs($y - $by)}]
-            if {$distance > $tap_reach} continue
-            set cost [expr {abs($arrival - $want) + $wire_penalty * $distance}]
-            if {![llength $best] || $cost < [lindex $best 0]} {
-                set best [list $cost $net $arrival $distance]
-            }
-        }
-        if {![llength $best]} {
-            error "no clock tap within $tap_reach um of the clock buffer of $inst_name"
-        }
-        $input disconnect
-        $input connect [$block findNet [lindex $best 1]]
-        dict set chosen $inst_name $best
-    }
-    estimate_parasitics -placement
-
-    # Only the macros that missed are moved in the next round, by most of
-    # their error, so that the shared tree nets settle.
-    set pending {}
-    dict for {inst_name error} [sram_errors] {
-        if {abs($error) > $sram_window} {
-            lappend pending $inst_name
-            dict set correction $inst_name [expr {[dict get $correction $inst_name] + 0.7 * $error}]
+# A tap counts when its arrival leaves room for the first delay buffer and
+# the fastest driver. Among those the one that needs the fewest further
+# buffers and the shortest wire wins. The first delay buffer stands at the
+# tap, so the tree net sees only its input, and it drives the wire to the
+# macro. No tree net takes more than a few macros.
+proc best_tap {root x0 y0 latest} {
+    global taps taken macros_per_net wire_delay wire_penalty
+    set best {}
+    foreach tap [dict get $taps $root] {
+        lassign $tap pin net x y arrival
+        if {$net eq $root || [string match sram_* $net]} continue
+        if {[dict exists $taken $net] && [dict get $taken $net] >= $macros_per_net} continue
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        set wait [expr {$latest - $arrival - $wire_delay * $distance}]
+        set cost [expr {($wait >= 0 ? $wait : -4 * $wait) + $wire_penalty * $distance}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost $net $x $y $arrival]
         }
     }
+    return $best
 }
 
-# The taps lie a tree level apart. What remains of a miss is taken up by
-# the size of the macro's own buffer, a step at a time.
-set size_index [lsearch $sram_buffer_sizes $sram_clock_buffer]
-dict for {inst_name best} $chosen {
-    dict set sizes $inst_name $size_index
+set taken {}
+dict for {inst_name root} $sram_pins {
+    set driver [$block findInst [dict get $sram_drivers $inst_name]]
+    lassign [place_of [$driver findITerm A]] bx by
+    lassign [best_tap $root $bx $by [expr {$aim - $sram_driver_delay - $sram_stage_delay}]] cost net x y arrival
+    set driver_input [$driver findITerm A]
+    $driver_input disconnect
+    $driver_input connect [$block findNet $net]
+    set stage [insert_buffer -buffer_cell $sram_stage_cell -load_pins [list [get_full_name $driver]/A] \
+        -location [list $x $y] -buffer_name sram_delay_$sram_index -net_name sram_delayed_$sram_index]
+    incr sram_index
+    dict set delay_stages $inst_name [list [get_full_name $stage]]
+    dict set tap_of $inst_name [list $net $arrival]
+    dict incr taken $net
 }
-for {set round 1} {$round <= 6 && [llength $pending]} {incr round} {
-    set moved 0
-    dict for {inst_name error} [sram_errors] {
+estimate_parasitics -placement
+
+# The aim follows the mean flop arrival, which the new loads move a little.
+for {set round 1} {$round <= 16} {incr round} {
+    set aim [expr {[mean_flop_arrival clk] - $sram_lead}]
+    set changed 0
+    dict for {inst_name root} $sram_pins {
+        set error [sram_error $inst_name]
         if {abs($error) <= $sram_window} continue
-        set index [expr {[dict get $sizes $inst_name] + ($error > 0 ? 1 : -1)}]
-        if {$index < 0 || $index >= [llength $sram_buffer_sizes]} continue
-        dict set sizes $inst_name $index
-        set master [[ord::get_db] findMaster [lindex $sram_buffer_sizes $index]]
-        [$block findInst [dict get $sram_buffers $inst_name]] swapMaster $master
-        incr moved
+        set driver [$block findInst [dict get $sram_drivers $inst_name]]
+        set size [dict get $driver_size $inst_name]
+        set stages [dict get $delay_stages $inst_name]
+        if {$error < -$sram_stage_delay / 2 && [llength $stages] < $sram_stages} {
+            set stage [insert_buffer -buffer_cell $sram_stage_cell -load_pins [list [get_full_name $driver]/A] \
+                -location [place_of [$driver findITerm A]] \
+                -buffer_name sram_delay_$sram_index -net_name sram_delayed_$sram_index]
+            incr sram_index
+            dict lappend delay_stages $inst_name [get_full_name $stage]
+        } elseif {$error < 0 && $size > 0} {
+            dict set driver_size $inst_name [incr size -1]
+        } elseif {$error > 0 && $size < $fastest} {
+            dict set driver_size $inst_name [incr size]
+        } elseif {$error > 0 && [llength $stages] > 1} {
+            remove_stage [lindex $stages end] $driver
+            dict set delay_stages $inst_name [lrange $stages 0 end-1]
+        } elseif {$error > 0} {
+            # Nothing left to take out: the first delay buffer moves to an
+            # earlier tap, and stands at it as before.
+            set first [$block findInst [lindex $stages 0]]
+            lassign [place_of [$first findITerm A]] x0 y0
+            lassign [dict get $tap_of $inst_name] old_net old_arrival
+            set new [best_tap $root $x0 $y0 [expr {$old_arrival - $error}]]
+            if {[lindex $new 1] eq $old_net} continue
+            set first_input [$first findITerm A]
+            $first_input disconnect
+            $first_input connect [$block findNet [lindex $new 1]]
+            $first setLocation [expr {round([lindex $new 2] * $dbu)}] [expr {round([lindex $new 3] * $dbu)}]
+            dict incr taken $old_net -1
+            dict incr taken [lindex $new 1]
+            dict set tap_of $inst_name [list [lindex $new 1] [lindex $new 4]]
+        } else {
+            continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster [lindex $sram_driver_sizes [dict get $driver_size $inst_name]]]
+        incr changed
     }
-    if {!$moved} break
+    if {!$changed} break
     estimate_parasitics -placement
 }
 
-dict for {inst_name error} [sram_errors] {
-    set buffer [$block findInst [dict get $sram_buffers $inst_name]]
-    puts [format "CTS %s from %s by %s: %+.1f ps from the aim of %.1f ps" $inst_name \
-        [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName] $error $aim]
+dict for {inst_name root} $sram_pins {
+    set driver [$block findInst [dict get $sram_drivers $inst_name]]
+    puts [format "CTS %s: %s after %d delay buffers, %+.1f ps from the aim of %.1f ps" $inst_name \
+        [[$driver getMaster] getName] [llength [dict get $delay_stages $inst_name]] [sram_error $inst_name] $aim]
 }
 
 # TIMING REPAIR
