@@ -9,14 +9,16 @@ set_routing_layers -signal $signal_layers -clock M5-M7
 set root_buffer BUFx24_ASAP7_75t_L
 set tree_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set delay_buffer BUFx12_ASAP7_75t_L
+set trim_buffer BUFx2_ASAP7_75t_L
 set skew_limit 30                    ;# ps at SS, flops of one clock
-set tree_target 290                  ;# ps, mean flop arrival at SS before routing
+set tree_target 278                  ;# ps, mean flop arrival at SS before the SRAM drivers
 set sram_lead 40                     ;# ps ahead of the mean flop arrival at SS
+set routing_drift 14                 ;# ps that routing adds to the flops and not to the SRAM drivers
 set sram_window 6                    ;# ps either side of the aim
 set sram_driver_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_driver_delay 15             ;# ps at SS of the fastest driver into one macro pin
 set sram_stage_cell BUFx2_ASAP7_75t_L
-set sram_stage_delay 12              ;# ps at SS of one delay buffer
+set sram_stage_delay 20              ;# ps at SS of one delay buffer
 set sram_stages 10                   ;# most delay buffers ahead of one driver
 set wire_delay 0.1                   ;# ps per um from the tap to the driver, estimated
 set wire_penalty 0.2                 ;# ps of cost per um from the tap to the driver
@@ -77,23 +79,32 @@ estimate_parasitics -placement
 
 # TREE DELAY
 # The edge flops must meet the neighbours' registers at 280 to 320 ps, so a
-# tree that came out short gets buffers ahead of its root, as many as bring
-# the mean nearest the target. Repair and routed wires add some 10 to 20 ps
-# later, so the target lies below the middle of the window.
+# tree that came out short gets buffers ahead of its root: whole ones while
+# they bring the mean nearer the target, then one small buffer if that
+# helps. The SRAM drivers and routing add some 20 ps later, so the target
+# lies below the middle of the window.
+proc add_root_delay {cell index} {
+    global block
+    set root_net [[[$block findBTerm clk] getNet] getName]
+    insert_buffer -buffer_cell $cell -net $root_net -buffer_name clk_delay_$index -net_name clk_delayed_$index
+    estimate_parasitics -placement
+}
+
 set mean [mean_flop_arrival clk]
 puts [format "CTS mean flop arrival at SS %.1f ps" $mean]
-set step 20.0                         ;# ps, first guess of one delay buffer at SS
+set step 20.0                        ;# ps, first guess of one delay buffer at SS
 set added 0
 while {$added < 10 && abs($mean + $step - $tree_target) < abs($mean - $tree_target)} {
-    incr added
-    set root_net [[[$block findBTerm clk] getNet] getName]
-    insert_buffer -buffer_cell $delay_buffer -net $root_net \
-        -buffer_name clk_delay_$added -net_name clk_delayed_$added
-    estimate_parasitics -placement
+    add_root_delay $delay_buffer [incr added]
     set previous $mean
     set mean [mean_flop_arrival clk]
     set step [expr {$mean - $previous}]
     puts [format "CTS root delay %d, mean flop arrival at SS %.1f ps" $added $mean]
+}
+if {$mean < $tree_target - $step / 4} {
+    add_root_delay $trim_buffer [incr added]
+    set mean [mean_flop_arrival clk]
+    puts [format "CTS root delay %d (trim), mean flop arrival at SS %.1f ps" $added $mean]
 }
 
 # SRAM CLOCK TAPS
@@ -156,7 +167,7 @@ proc place_of {iterm} {
     list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
-set aim [expr {$mean - $sram_lead}]
+set aim [expr {$mean - $sram_lead + $routing_drift}]
 set fastest [expr {[llength $sram_driver_sizes] - 1}]
 set sram_index 0
 dict for {inst_name root} $sram_pins {
@@ -220,7 +231,7 @@ estimate_parasitics -placement
 
 # The aim follows the mean flop arrival, which the new loads move a little.
 for {set round 1} {$round <= 16} {incr round} {
-    set aim [expr {[mean_flop_arrival clk] - $sram_lead}]
+    set aim [expr {[mean_flop_arrival clk] - $sram_lead + $routing_drift}]
     set changed 0
     dict for {inst_name root} $sram_pins {
         set error [sram_error $inst_name]
@@ -228,7 +239,7 @@ for {set round 1} {$round <= 16} {incr round} {
         set driver [$block findInst [dict get $sram_drivers $inst_name]]
         set size [dict get $driver_size $inst_name]
         set stages [dict get $delay_stages $inst_name]
-        if {$error < -$sram_stage_delay / 2 && [llength $stages] < $sram_stages} {
+        if {$error < -0.6 * $sram_stage_delay && [llength $stages] < $sram_stages} {
             set stage [insert_buffer -buffer_cell $sram_stage_cell -load_pins [list [get_full_name $driver]/A] \
                 -location [place_of [$driver findITerm A]] \
                 -buffer_name sram_delay_$sram_index -net_name sram_delayed_$sram_index]
@@ -238,6 +249,8 @@ for {set round 1} {$round <= 16} {incr round} {
             dict set driver_size $inst_name [incr size -1]
         } elseif {$error > 0 && $size < $fastest} {
             dict set driver_size $inst_name [incr size]
+        } elseif {$error > 0 && $error < 0.6 * $sram_stage_delay} {
+            continue
         } elseif {$error > 0 && [llength $stages] > 1} {
             remove_stage [lindex $stages end] $driver
             dict set delay_stages $inst_name [lrange $stages 0 end-1]
@@ -260,6 +273,8 @@ for {set round 1} {$round <= 16} {incr round} {
             continue
         }
         $driver swapMaster [[ord::get_db] findMaster [lindex $sram_driver_sizes [dict get $driver_size $inst_name]]]
+        puts [format "CTS round %d %s %+.1f ps: %d delay buffers, driver %s, tap %s" $round $inst_name $error \
+            [llength [dict get $delay_stages $inst_name]] [[$driver getMaster] getName] [lindex [dict get $tap_of $inst_name] 0]]
         incr changed
     }
     if {!$changed} break

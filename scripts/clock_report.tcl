@@ -68,8 +68,10 @@ proc middle {times} {
     expr {([lindex $times 0] + [lindex $times 1]) / 2}
 }
 
-# Clock pins of the registers behind (or ahead of) a group of ports
+# Clock pins of the registers behind (or ahead of) a group of ports. The
+# walk also stops at clock gates, which are no edge flops.
 proc edge_registers {ports direction} {
+    global register_clock_pins
     if {$direction eq "in"} {
         set pins [get_fanout -from $ports -endpoints_only -flat]
     } else {
@@ -81,7 +83,7 @@ proc edge_registers {ports direction} {
         set inst [get_property $pin full_name]
         set inst [string range $inst 0 [expr {[string last / $inst] - 1}]]
         set clock_pin [get_pins -quiet $inst/CLK]
-        if {[llength $clock_pin]} {
+        if {[llength $clock_pin] && [dict exists $register_clock_pins [get_full_name $clock_pin]]} {
             lappend clock_pins $clock_pin
         }
     }
@@ -93,6 +95,10 @@ say "Figures at SRAM clock pins rest on the macros' typical-only view and are es
 say ""
 
 # TREES
+set register_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clock_pins [get_full_name $pin] 1
+}
 set macros {}
 set macro_clock_pins {}
 foreach inst [get_cells *] {
