@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set rc_rules $platform_dir/rcx_patterns.rules
 
 # ECO SETTINGS
-set hold_margin 2
+set hold_margin 8
 set hold_buffer_percent 10
 
 # Each net as its driver and loads with their places, to find what a repair moved

@@ -16,6 +16,11 @@ size-2         detailed place    +77.3      0         +10.7      0.099     n/a  
 place-bare     detailed place    -25.1      -53.4     +11.2      0.100     n/a    4,179      23,899  af64cd6  Placed timing
 place-1        detailed place    +145.4     0         +11.2      0.100     n/a    4,207      23,896  af64cd6  Placed timing
 ci-faults      stopped as meant  n/a        n/a       n/a        n/a       n/a    n/a        n/a     26566dc  CI faults
+cts-1         GDS and views     +79.2      0         +28.7      13        0      4,715      30,267  2484530  Clock tree
+cts-2         GDS and views     +34.7      0         +21.5      13        0      4,598      29,043  2484530  Clock tree
+cts-3         GDS and views     +80.0      0         +18.5      13        0      4,602      28,938  2484530  Clock tree
+cts-4         GDS and views     +97.3      0         +25.6      7         82     4,599      28,733  2484530  Routing and hand-off
+eco-8         GDS               +97.3      0         +26.5      7         n/a    4,665      29,630  2484530  Routing and hand-off
 =============  ================  =========  ========  =========  ========  =====  =========  ======  =======  ======================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
