@@ -65,8 +65,8 @@ Hold
 Hold is repaired in both modes at SS and FF within the stage, and the budget of
 10% of cell area held: in ``cts-4`` 2,601 hold buffers went in at the tree, 1,160
 at the global route and 316 in the ECO, 4,077 in all on 294 um2, 6.4% of the
-cell area. With the ECO margin of 8 ps that sign-off needed (see the routing
-record) the total is 4,974, 7.7% of the cell area.
+cell area. With the ECO margin of 8 ps that sign-off needed, as the record
+Routing and hand-off shows, the total is 4,974, 7.7% of the cell area.
 
 Not checked
 -----------
