@@ -24,10 +24,9 @@ set wire_delay 0.1                   ;# ps per um from the tap to the driver, es
 set wire_penalty 0.2                 ;# ps of cost per um from the tap to the driver
 set macros_per_net 3
 
-# Hold buffers may also be the kit's delay cells, which the placement stages bar.
+# HOLD SETTINGS
 set hold_margin 10
 set hold_buffer_percent 10
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 # Midway between early and late clock arrival at each pin, in one scene
 proc clock_arrivals {clock scene pins} {

@@ -11,6 +11,9 @@ set clock_rule CLOCK_2W2S
 set clock_rule_layers M5:M7
 set clock_estimate_layer M5
 
+# Hold repair may also use the kit's delay cells, which the placement stages bar.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # LIBERTY
 # Setup is judged at SS and hold at SS and FF, each in both modes, so that the
 # shift paths get their hold repair in the same pass as the functional ones.
@@ -26,7 +29,7 @@ foreach lib $macro_libs {
 # One call per stage: read the saved database, build the four scenes and read
 # each mode's constraints into its own mode.
 proc load_stage {odb} {
-    global libs macro_libs modes dont_use_cells clock_estimate_layer
+    global libs macro_libs modes dont_use_cells hold_cells
     read_db $odb
     dict for {mode sdc} $modes {
         set_mode $mode
@@ -38,6 +41,7 @@ proc load_stage {odb} {
     }
     read_mode_constraints
     set_dont_use $dont_use_cells
+    unset_dont_use [get_lib_cells $hold_cells]
 }
 
 proc read_mode_constraints {} {

@@ -87,6 +87,11 @@ Hold FF, sign-off      -0.9        +4.5
 Setup SS, sign-off     +104.3
 =====================  ==========  ==========
 
+Run ``hb-all`` repeated ``eco-8`` from the clock tree on, with the kit's delay
+cells open to hold repair in every late stage, not only at the clock tree. The
+hold buffers grew in number to 5,308 but fell in area to 341 um2 (7.35% of the cell area), and
+sign-off's slack and electrical checks passed, with +4.3 ps of hold at FF.
+
 Sign-off's clocks check passed on ``cts-4`` (16 items). Its drc check failed on
 one rule that stock blocks do not break::
 

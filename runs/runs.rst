@@ -21,6 +21,7 @@ cts-2         GDS and views     +34.7      0         +21.5      13        0     
 cts-3         GDS and views     +80.0      0         +18.5      13        0      4,602      28,938  2484530  Clock tree
 cts-4         GDS and views     +97.3      0         +25.6      7         82     4,599      28,733  2484530  Routing and hand-off
 eco-8         GDS               +97.3      0         +26.5      7         n/a    4,665      29,630  2484530  Routing and hand-off
+hb-all        GDS and views     +101.5     0         +31.8      7         0      4,642      29,964  2484530  Routing and hand-off
 =============  ================  =========  ========  =========  ========  =====  =========  ======  =======  ======================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
