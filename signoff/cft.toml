@@ -3,12 +3,12 @@ design = "design.json"
 patience = 3
 
 [vars]
-layout = "final"
+layout = "final/cft"
 
 [files]
 synth = "build/cft/synth/cft.v"
 def = "build/cft/$layout.def"
-gds = "build/cft/final.gds"
+gds = "build/cft/final/cft.gds"
 
 # MODES
 
