@@ -108,370 +108,415 @@ package cft_model_pkg;
     bit [31:0]   old_value;
   } map_change_t;
 
-  // BIT HELPERS
-  function automatic bit [63:0] rotl(bit [63:0] x, int k);
-    k = k % 64;
-    if (k == 0)
-      return x;
-    return (x << k) | (x >> (64 - k));
-  endfunction
+  // The pure functions are static methods so that the simulator builds each of them once
+  // instead of inlining it at every call.
+  class cft_ref;
 
-  function automatic bit [7:0] slice_byte(bit [511:0] slice, int k);
-    return slice[511 - 8 * k -: 8];
-  endfunction
+    // BIT HELPERS
+    static function bit [63:0] rotl(bit [63:0] x, int k);
+      k = k % 64;
+      if (k == 0)
+        return x;
+      return (x << k) | (x >> (64 - k));
+    endfunction
 
-  function automatic bit [15:0] slice_half(bit [511:0] slice, int k);
-    return {slice_byte(slice, k), slice_byte(slice, k + 1)};
-  endfunction
+    static function bit [7:0] slice_byte(bit [511:0] slice, int k);
+      return slice[511 - 8 * k -: 8];
+    endfunction
 
-  function automatic bit [7:0] cid_byte(bit [159:0] cid, int k);
-    return cid[159 - 8 * k -: 8];
-  endfunction
+    static function bit [15:0] slice_half(bit [511:0] slice, int k);
+      return {slice_byte(slice, k), slice_byte(slice, k + 1)};
+    endfunction
 
-  // HEADER PARSING
-  function automatic parse_t parse_slice(bit [511:0] slice, bit [15:0] service_port,
-                                         bit [2:0][4:0] len);
-    parse_t    p;
-    bit [15:0] ether_type;
-    int        o3;
-    int        o4;
-    int        ihl;
-    bit [7:0]  first;
-    bit [7:0]  flags;
-    bit [1:0]  setting;
+    static function bit [7:0] cid_byte(bit [159:0] cid, int k);
+      return cid[159 - 8 * k -: 8];
+    endfunction
 
-    p = '{default: 0};
-    ether_type = slice_half(slice, 0);
-    while (ether_type == 16'h8100 || ether_type == 16'h88A8) begin
-      if (p.tags == 2) begin
+    // HEADER PARSING
+    static function parse_t parse_slice(bit [511:0] slice, bit [15:0] service_port,
+                                           bit [2:0][4:0] len);
+      parse_t    p;
+      bit [15:0] ether_type;
+      int        o3;
+      int        o4;
+      int        ihl;
+      bit [7:0]  first;
+      bit [7:0]  flags;
+      bit [1:0]  setting;
+
+      p = '{default: 0};
+      ether_type = slice_half(slice, 0);
+      while (ether_type == 16'h8100 || ether_type == 16'h88A8) begin
+        if (p.tags == 2) begin
+          p.code = CODE_NOT_IP;
+          return p;
+        end
+        p.tags++;
+        ether_type = slice_half(slice, 4 * p.tags);
+      end
+      if (ether_type != 16'h0800 && ether_type != 16'h86DD) begin
         p.code = CODE_NOT_IP;
         return p;
       end
-      p.tags++;
-      ether_type = slice_half(slice, 4 * p.tags);
-    end
-    if (ether_type != 16'h0800 && ether_type != 16'h86DD) begin
-      p.code = CODE_NOT_IP;
-      return p;
-    end
-    p.v6 = (ether_type == 16'h86DD);
+      p.v6 = (ether_type == 16'h86DD);
 
-    o3 = 4 * p.tags + 2;
-    ihl = slice_byte(slice, o3) & 8'h0F;
-    if (p.v6 ? (slice_byte(slice, o3) >> 4) != 6 : ((slice_byte(slice, o3) >> 4) != 4 || ihl < 5)) begin
-      p.code = CODE_MALFORMED;
-      return p;
-    end
+      o3 = 4 * p.tags + 2;
+      ihl = slice_byte(slice, o3) & 8'h0F;
+      if (p.v6 ? (slice_byte(slice, o3) >> 4) != 6 : ((slice_byte(slice, o3) >> 4) != 4 || ihl < 5)) begin
+        p.code = CODE_MALFORMED;
+        return p;
+      end
 
-    flags = slice_byte(slice, o3 + 6);
-    if (!p.v6 && (flags[5] || {flags[4:0], slice_byte(slice, o3 + 7)} != 0)) begin
-      p.code = CODE_FRAGMENT;
-      return p;
-    end
+      flags = slice_byte(slice, o3 + 6);
+      if (!p.v6 && (flags[5] || {flags[4:0], slice_byte(slice, o3 + 7)} != 0)) begin
+        p.code = CODE_FRAGMENT;
+        return p;
+      end
 
-    if ((p.v6 ? slice_byte(slice, o3 + 6) : slice_byte(slice, o3 + 9)) != 8'd17) begin
-      p.code = CODE_NOT_UDP;
-      return p;
-    end
+      if ((p.v6 ? slice_byte(slice, o3 + 6) : slice_byte(slice, o3 + 9)) != 8'd17) begin
+        p.code = CODE_NOT_UDP;
+        return p;
+      end
 
-    o4 = p.v6 ? o3 + 40 : o3 + 4 * ihl;
-    if (o4 + 8 > 63) begin
-      p.code = CODE_TRUNCATED;
-      return p;
-    end
-
-    p.sport = slice_half(slice, o4);
-    p.dport = slice_half(slice, o4 + 2);
-    if (p.dport != service_port) begin
-      p.code = CODE_NOT_QUIC;
-      return p;
-    end
-
-    first = slice_byte(slice, o4 + 8);
-    p.long_form = first[7];
-    if (p.long_form) begin
-      if (o4 + 13 > 63) begin
+      o4 = p.v6 ? o3 + 40 : o3 + 4 * ihl;
+      if (o4 + 8 > 63) begin
         p.code = CODE_TRUNCATED;
         return p;
       end
-      p.cid_len = slice_byte(slice, o4 + 13);
-      if (p.cid_len < 1 || p.cid_len > 20) begin
-        p.code = CODE_MALFORMED;
+
+      p.sport = slice_half(slice, o4);
+      p.dport = slice_half(slice, o4 + 2);
+      if (p.dport != service_port) begin
+        p.code = CODE_NOT_QUIC;
         return p;
       end
-      p.cid_start = o4 + 14;
-    end else begin
-      p.cid_start = o4 + 9;
-      setting = slice_byte(slice, p.cid_start) >> 6;
-      if (setting == 3 || len[setting] < 8 || len[setting] > 16) begin
-        p.code = CODE_MALFORMED;
+
+      first = slice_byte(slice, o4 + 8);
+      p.long_form = first[7];
+      if (p.long_form) begin
+        if (o4 + 13 > 63) begin
+          p.code = CODE_TRUNCATED;
+          return p;
+        end
+        p.cid_len = slice_byte(slice, o4 + 13);
+        if (p.cid_len < 1 || p.cid_len > 20) begin
+          p.code = CODE_MALFORMED;
+          return p;
+        end
+        p.cid_start = o4 + 14;
+      end else begin
+        p.cid_start = o4 + 9;
+        setting = slice_byte(slice, p.cid_start) >> 6;
+        if (setting == 3 || len[setting] < 8 || len[setting] > 16) begin
+          p.code = CODE_MALFORMED;
+          return p;
+        end
+        p.cid_len = 1 + len[setting];
+      end
+
+      if (p.cid_start + p.cid_len > 64) begin
+        p.code = CODE_TRUNCATED;
         return p;
       end
-      p.cid_len = 1 + len[setting];
-    end
 
-    if (p.cid_start + p.cid_len > 64) begin
-      p.code = CODE_TRUNCATED;
-      return p;
-    end
-
-    for (int k = 0; k < p.cid_len; k++)
-      p.cid[159 - 8 * k -: 8] = slice_byte(slice, p.cid_start + k);
-    if (p.v6) begin
-      for (int k = 0; k < 16; k++) begin
-        p.src[127 - 8 * k -: 8] = slice_byte(slice, o3 + 8 + k);
-        p.dst[127 - 8 * k -: 8] = slice_byte(slice, o3 + 24 + k);
-      end
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        p.src[31 - 8 * k -: 8] = slice_byte(slice, o3 + 12 + k);
-        p.dst[31 - 8 * k -: 8] = slice_byte(slice, o3 + 16 + k);
-      end
-    end
-    return p;
-  endfunction
-
-  // HASHES
-  function automatic bit [63:0] hash_mix(bit [63:0] f);
-    return f ^ rotl(f, 13) ^ rotl(f, 31);
-  endfunction
-
-  function automatic bit [63:0] cid_hash(bit [159:0] cid, int cid_len);
-    bit [63:0] a;
-    bit [63:0] b;
-    bit [63:0] c;
-    bit [4:0]  n;
-    n = cid_len[4:0];
-    a = cid[159:96];
-    b = cid[95:32];
-    c = {cid[31:0], 27'd0, n};
-    return hash_mix(a ^ rotl(b, 23) ^ rotl(c, 41));
-  endfunction
-
-  function automatic bit [8:0] cid_set(bit [159:0] cid, int cid_len);
-    bit [63:0] m;
-    m = cid_hash(cid, cid_len);
-    return m[8:0];
-  endfunction
-
-  function automatic bit [26:0] cid_tag(bit [159:0] cid, int cid_len);
-    bit [63:0] m;
-    m = cid_hash(cid, cid_len);
-    return m[35:9];
-  endfunction
-
-  function automatic bit [63:0] tuple_hash(bit [127:0] src, bit [127:0] dst, bit [15:0] sport,
-                                           bit [15:0] dport, bit v6);
-    bit [63:0] e;
-    e = {sport, dport, 31'd0, v6};
-    return hash_mix(src[127:64] ^ rotl(src[63:0], 11) ^ rotl(dst[127:64], 23) ^
-                    rotl(dst[63:0], 37) ^ rotl(e, 51));
-  endfunction
-
-  // FEISTEL
-  function automatic bit [63:0] sbox_layer(bit [63:0] x);
-    bit [3:0]  sbox [16] = '{4'hC, 4'h5, 4'h6, 4'hB, 4'h9, 4'h0, 4'hA, 4'hD,
-                             4'h3, 4'hE, 4'hF, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
-    bit [63:0] y;
-    for (int i = 0; i < 16; i++)
-      y[4 * i +: 4] = sbox[x[4 * i +: 4]];
-    return y;
-  endfunction
-
-  function automatic bit [63:0] permute(bit [63:0] x);
-    bit [63:0] y;
-    y[63] = x[63];
-    for (int i = 0; i < 63; i++)
-      y[(16 * i) % 63] = x[i];
-    return y;
-  endfunction
-
-  function automatic bit [63:0] round_fn(bit [63:0] x, bit [63:0] k);
-    return permute(sbox_layer(x ^ k));
-  endfunction
-
-  function automatic void round_keys(bit [127:0] key, output bit [63:0] k1, output bit [63:0] k2,
-                                     output bit [63:0] k3, output bit [63:0] k4);
-    k1 = key[127:64];
-    k2 = key[63:0];
-    k3 = rotl(k1, 17) ^ ROUND3_CONSTANT;
-    k4 = rotl(k2, 17) ^ ROUND4_CONSTANT;
-  endfunction
-
-  // The field is left-aligned: its first byte c[1] sits in bits 127:120.
-  function automatic void split_field(bit [127:0] field, int field_len, output bit [63:0] left,
-                                      output bit [63:0] right, output bit [63:0] mask_left,
-                                      output bit [63:0] mask_right);
-    int         half;
-    bit [127:0] rest;
-    half = (field_len + 1) / 2;
-    mask_left = ~64'd0 << (64 - 8 * half);
-    mask_right = ~64'd0 << (64 - 8 * (field_len - half));
-    rest = field << (8 * half);
-    left = field[127:64] & mask_left;
-    right = rest[127:64] & mask_right;
-  endfunction
-
-  function automatic bit [127:0] join_field(bit [63:0] left, bit [63:0] right, int field_len);
-    int half;
-    half = (field_len + 1) / 2;
-    return {left, 64'd0} | ({right, 64'd0} >> (8 * half));
-  endfunction
-
-  function automatic bit [15:0] decode_field(bit [127:0] field, int field_len, bit [127:0] key);
-    bit [63:0] left;
-    bit [63:0] right;
-    bit [63:0] mask_left;
-    bit [63:0] mask_right;
-    bit [63:0] k1;
-    bit [63:0] k2;
-    bit [63:0] k3;
-    bit [63:0] k4;
-    split_field(field, field_len, left, right, mask_left, mask_right);
-    round_keys(key, k1, k2, k3, k4);
-    right ^= round_fn(left, k1) & mask_right;
-    left  ^= round_fn(right, k2) & mask_left;
-    right ^= round_fn(left, k3) & mask_right;
-    left  ^= round_fn(right, k4) & mask_left;
-    return left[63:48];
-  endfunction
-
-  // Encoder of a server: the plain field carries the server ID in its first two bytes.
-  function automatic bit [127:0] encode_field(bit [15:0] server_id, bit [127:0] filler,
-                                              int field_len, bit [127:0] key);
-    bit [63:0] left;
-    bit [63:0] right;
-    bit [63:0] mask_left;
-    bit [63:0] mask_right;
-    bit [63:0] k1;
-    bit [63:0] k2;
-    bit [63:0] k3;
-    bit [63:0] k4;
-    split_field({server_id, filler[111:0]}, field_len, left, right, mask_left, mask_right);
-    round_keys(key, k1, k2, k3, k4);
-    left  ^= round_fn(right, k4) & mask_left;
-    right ^= round_fn(left, k3) & mask_right;
-    left  ^= round_fn(right, k2) & mask_left;
-    right ^= round_fn(left, k1) & mask_right;
-    return join_field(left, right, field_len);
-  endfunction
-
-  // Connection ID of a server's own issue, cid_len = 1 + field_len or longer.
-  function automatic bit [159:0] make_server_cid(bit [1:0] setting, bit [15:0] server_id,
-                                                 int field_len, int cid_len, bit [127:0] key,
-                                                 bit [159:0] filler);
-    bit [159:0] cid;
-    bit [127:0] field;
-    field = encode_field(server_id, filler[127:0], field_len, key);
-    cid = {setting, filler[157:152], field, 24'd0};
-    for (int k = 1 + field_len; k < 20; k++)
-      cid[159 - 8 * k -: 8] = filler[159 - 8 * k -: 8];
-    return cid & (~160'd0 << (160 - 8 * cid_len));
-  endfunction
-
-  function automatic int counter_of(bit [3:0] code);
-    case (code)
-      CODE_HIT:        return 1;
-      CODE_NEW:        return 2;
-      CODE_MIGRATED:   return 3;
-      CODE_NEW_EVICT:  return 4;
-      CODE_NOT_IP:     return 5;
-      CODE_NOT_UDP:    return 6;
-      CODE_NOT_QUIC:   return 7;
-      CODE_MALFORMED:  return 8;
-      CODE_TRUNCATED:  return 9;
-      CODE_FRAGMENT:   return 10;
-      CODE_NO_BACKEND: return 11;
-      CODE_DISABLED:   return 12;
-      default:         return -1;
-    endcase
-  endfunction
-
-  function automatic string code_name(bit [3:0] code);
-    case (code)
-      CODE_HIT:        return "HIT";
-      CODE_NEW:        return "NEW";
-      CODE_MIGRATED:   return "MIGRATED";
-      CODE_NEW_EVICT:  return "NEW_EVICT";
-      CODE_NOT_IP:     return "NOT_IP";
-      CODE_NOT_UDP:    return "NOT_UDP";
-      CODE_NOT_QUIC:   return "NOT_QUIC";
-      CODE_MALFORMED:  return "MALFORMED";
-      CODE_TRUNCATED:  return "TRUNCATED";
-      CODE_FRAGMENT:   return "FRAGMENT";
-      CODE_NO_BACKEND: return "NO_BACKEND";
-      CODE_DISABLED:   return "DISABLED";
-      default:         return $sformatf("CODE%0d", code);
-    endcase
-  endfunction
-
-  function automatic string verdict_text(bit [95:0] v);
-    if (v[63:60] >= 8)
-      return $sformatf("side=%08h %s rest=%015h", v[95:64], code_name(v[63:60]), v[59:0]);
-    return $sformatf("side=%08h %s port=%0d backend=%0d state=%0d set=%0d way=%0d bound=%0d decoded=%0d sid=%0d setting=%0d len=%0d tuple_set=%0d",
-                     v[95:64], code_name(v[63:60]), v[59:57], v[56:47], v[46:45], v[44:36],
-                     v[35:34], v[33], v[32], v[31:16], v[15:14], v[13:9], v[8:0]);
-  endfunction
-
-  function automatic cfg_t reset_cfg();
-    cfg_t c;
-    c = '{default: 0};
-    c.service_port = RESET_SERVICE_PORT;
-    c.timeout = RESET_TIMEOUT;
-    c.tick = RESET_TICK;
-    return c;
-  endfunction
-
-  // Mask of the stored bits of a register, zero for an unmapped or write-only word.
-  function automatic bit [31:0] readable_mask(bit [11:0] addr);
-    if (addr >= ADDR_MAP)
-      return 32'hFFFF_FFFF;
-    case (addr)
-      ADDR_CTRL:         return 32'h0000_0001;
-      ADDR_SERVICE_PORT: return 32'h0000_FFFF;
-      ADDR_TIMEOUT:      return 32'h0000_00FF;
-      ADDR_TICK:         return 32'h00FF_FFFF;
-      12'h030, 12'h050, 12'h070: return 32'h0000_001F;
-      default:           return 32'h0;
-    endcase
-  endfunction
-
-  function automatic bit mapped(bit [11:0] addr);
-    if (addr[1:0] != 0)
-      return 0;
-    if (addr >= ADDR_MAP)
-      return 1;
-    if (addr >= ADDR_COUNT && addr < ADDR_COUNT + 12'h040)
-      return 1;
-    if (addr == ADDR_SNAPSHOT || addr <= ADDR_TICK)
-      return 1;
-    for (int s = 0; s < 3; s++)
-      if (addr >= ADDR_KEY + 12'h020 * s && addr <= ADDR_LEN + 12'h020 * s)
-        return 1;
-    return 0;
-  endfunction
-
-  // Config after a completed write of one register word.
-  function automatic cfg_t cfg_write(cfg_t c, bit [11:0] addr, bit [31:0] data);
-    cfg_t n;
-    n = c;
-    case (addr)
-      ADDR_CTRL:         n.enable = data[0];
-      ADDR_SERVICE_PORT: n.service_port = data[15:0];
-      ADDR_TIMEOUT:      n.timeout = data[7:0];
-      ADDR_TICK:         n.tick = data[23:0];
-      default: begin
-        for (int s = 0; s < 3; s++) begin
-          for (int w = 0; w < 4; w++)
-            if (addr == ADDR_KEY + 12'h020 * s + 4 * w)
-              n.key[s][127 - 32 * w -: 32] = data;
-          if (addr == ADDR_LEN + 12'h020 * s)
-            n.len[s] = data[4:0];
+      for (int k = 0; k < p.cid_len; k++)
+        p.cid[159 - 8 * k -: 8] = slice_byte(slice, p.cid_start + k);
+      if (p.v6) begin
+        for (int k = 0; k < 16; k++) begin
+          p.src[127 - 8 * k -: 8] = slice_byte(slice, o3 + 8 + k);
+          p.dst[127 - 8 * k -: 8] = slice_byte(slice, o3 + 24 + k);
+        end
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          p.src[31 - 8 * k -: 8] = slice_byte(slice, o3 + 12 + k);
+          p.dst[31 - 8 * k -: 8] = slice_byte(slice, o3 + 16 + k);
         end
       end
-    endcase
-    return n;
-  endfunction
+      return p;
+    endfunction
+
+    // HASHES
+    static function bit [63:0] hash_mix(bit [63:0] f);
+      return f ^ rotl(f, 13) ^ rotl(f, 31);
+    endfunction
+
+    static function bit [63:0] cid_hash(bit [159:0] cid, int cid_len);
+      bit [63:0] a;
+      bit [63:0] b;
+      bit [63:0] c;
+      bit [4:0]  n;
+      n = cid_len[4:0];
+      a = cid[159:96];
+      b = cid[95:32];
+      c = {cid[31:0], 27'd0, n};
+      return hash_mix(a ^ rotl(b, 23) ^ rotl(c, 41));
+    endfunction
+
+    static function bit [8:0] cid_set(bit [159:0] cid, int cid_len);
+      bit [63:0] m;
+      m = cid_hash(cid, cid_len);
+      return m[8:0];
+    endfunction
+
+    static function bit [26:0] cid_tag(bit [159:0] cid, int cid_len);
+      bit [63:0] m;
+      m = cid_hash(cid, cid_len);
+      return m[35:9];
+    endfunction
+
+    static function bit [63:0] tuple_hash(bit [127:0] src, bit [127:0] dst, bit [15:0] sport,
+                                             bit [15:0] dport, bit v6);
+      bit [63:0] e;
+      e = {sport, dport, 31'd0, v6};
+      return hash_mix(src[127:64] ^ rotl(src[63:0], 11) ^ rotl(dst[127:64], 23) ^
+                      rotl(dst[63:0], 37) ^ rotl(e, 51));
+    endfunction
+
+    // FEISTEL
+    static function bit [63:0] sbox_layer(bit [63:0] x);
+      bit [3:0]  sbox [16] = '{4'hC, 4'h5, 4'h6, 4'hB, 4'h9, 4'h0, 4'hA, 4'hD,
+                               4'h3, 4'hE, 4'hF, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
+      bit [63:0] y;
+      for (int i = 0; i < 16; i++)
+        y[4 * i +: 4] = sbox[x[4 * i +: 4]];
+      return y;
+    endfunction
+
+    static function bit [63:0] permute(bit [63:0] x);
+      bit [63:0] y;
+      y[63] = x[63];
+      for (int i = 0; i < 63; i++)
+        y[(16 * i) % 63] = x[i];
+      return y;
+    endfunction
+
+    static function bit [63:0] round_fn(bit [63:0] x, bit [63:0] k);
+      return permute(sbox_layer(x ^ k));
+    endfunction
+
+    static function void round_keys(bit [127:0] key, output bit [63:0] k1, output bit [63:0] k2,
+                                       output bit [63:0] k3, output bit [63:0] k4);
+      k1 = key[127:64];
+      k2 = key[63:0];
+      k3 = rotl(k1, 17) ^ ROUND3_CONSTANT;
+      k4 = rotl(k2, 17) ^ ROUND4_CONSTANT;
+    endfunction
+
+    // The field is left-aligned: its first byte c[1] sits in bits 127:120.
+    static function void split_field(bit [127:0] field, int field_len, output bit [63:0] left,
+                                        output bit [63:0] right, output bit [63:0] mask_left,
+                                        output bit [63:0] mask_right);
+      int         half;
+      bit [127:0] rest;
+      half = (field_len + 1) / 2;
+      mask_left = ~64'd0 << (64 - 8 * half);
+      mask_right = ~64'd0 << (64 - 8 * (field_len - half));
+      rest = field << (8 * half);
+      left = field[127:64] & mask_left;
+      right = rest[127:64] & mask_right;
+    endfunction
+
+    static function bit [127:0] join_field(bit [63:0] left, bit [63:0] right, int field_len);
+      int half;
+      half = (field_len + 1) / 2;
+      return {left, 64'd0} | ({right, 64'd0} >> (8 * half));
+    endfunction
+
+    static function bit [15:0] decode_field(bit [127:0] field, int field_len, bit [127:0] key);
+      bit [63:0] left;
+      bit [63:0] right;
+      bit [63:0] mask_left;
+      bit [63:0] mask_right;
+      bit [63:0] k1;
+      bit [63:0] k2;
+      bit [63:0] k3;
+      bit [63:0] k4;
+      split_field(field, field_len, left, right, mask_left, mask_right);
+      round_keys(key, k1, k2, k3, k4);
+      right ^= round_fn(left, k1) & mask_right;
+      left  ^= round_fn(right, k2) & mask_left;
+      right ^= round_fn(left, k3) & mask_right;
+      left  ^= round_fn(right, k4) & mask_left;
+      return left[63:48];
+    endfunction
+
+    // Encoder of a server: the plain field carries the server ID in its first two bytes.
+    static function bit [127:0] encode_field(bit [15:0] server_id, bit [127:0] filler,
+                                                int field_len, bit [127:0] key);
+      bit [63:0] left;
+      bit [63:0] right;
+      bit [63:0] mask_left;
+      bit [63:0] mask_right;
+      bit [63:0] k1;
+      bit [63:0] k2;
+      bit [63:0] k3;
+      bit [63:0] k4;
+      split_field({server_id, filler[111:0]}, field_len, left, right, mask_left, mask_right);
+      round_keys(key, k1, k2, k3, k4);
+      left  ^= round_fn(right, k4) & mask_left;
+      right ^= round_fn(left, k3) & mask_right;
+      left  ^= round_fn(right, k2) & mask_left;
+      right ^= round_fn(left, k1) & mask_right;
+      return join_field(left, right, field_len);
+    endfunction
+
+    // Connection ID of a server's own issue, cid_len = 1 + field_len or longer.
+    static function bit [159:0] make_server_cid(bit [1:0] setting, bit [15:0] server_id,
+                                                   int field_len, int cid_len, bit [127:0] key,
+                                                   bit [159:0] filler);
+      bit [159:0] cid;
+      bit [127:0] field;
+      field = encode_field(server_id, filler[127:0], field_len, key);
+      cid = {setting, filler[157:152], field, 24'd0};
+      for (int k = 1 + field_len; k < 20; k++)
+        cid[159 - 8 * k -: 8] = filler[159 - 8 * k -: 8];
+      return cid & (~160'd0 << (160 - 8 * cid_len));
+    endfunction
+
+    static function int counter_of(bit [3:0] code);
+      case (code)
+        CODE_HIT:        return 1;
+        CODE_NEW:        return 2;
+        CODE_MIGRATED:   return 3;
+        CODE_NEW_EVICT:  return 4;
+        CODE_NOT_IP:     return 5;
+        CODE_NOT_UDP:    return 6;
+        CODE_NOT_QUIC:   return 7;
+        CODE_MALFORMED:  return 8;
+        CODE_TRUNCATED:  return 9;
+        CODE_FRAGMENT:   return 10;
+        CODE_NO_BACKEND: return 11;
+        CODE_DISABLED:   return 12;
+        default:         return -1;
+      endcase
+    endfunction
+
+    static function string code_name(bit [3:0] code);
+      case (code)
+        CODE_HIT:        return "HIT";
+        CODE_NEW:        return "NEW";
+        CODE_MIGRATED:   return "MIGRATED";
+        CODE_NEW_EVICT:  return "NEW_EVICT";
+        CODE_NOT_IP:     return "NOT_IP";
+        CODE_NOT_UDP:    return "NOT_UDP";
+        CODE_NOT_QUIC:   return "NOT_QUIC";
+        CODE_MALFORMED:  return "MALFORMED";
+        CODE_TRUNCATED:  return "TRUNCATED";
+        CODE_FRAGMENT:   return "FRAGMENT";
+        CODE_NO_BACKEND: return "NO_BACKEND";
+        CODE_DISABLED:   return "DISABLED";
+        default:         return $sformatf("CODE%0d", code);
+      endcase
+    endfunction
+
+    static function string verdict_text(bit [95:0] v);
+      if (v[63:60] >= 8)
+        return $sformatf("side=%08h %s rest=%015h", v[95:64], code_name(v[63:60]), v[59:0]);
+      return $sformatf("side=%08h %s port=%0d backend=%0d state=%0d set=%0d way=%0d bound=%0d decoded=%0d sid=%0d setting=%0d len=%0d tuple_set=%0d",
+                       v[95:64], code_name(v[63:60]), v[59:57], v[56:47], v[46:45], v[44:36],
+                       v[35:34], v[33], v[32], v[31:16], v[15:14], v[13:9], v[8:0]);
+    endfunction
+
+    static function cfg_t reset_cfg();
+      cfg_t c;
+      c = '{default: 0};
+      c.service_port = RESET_SERVICE_PORT;
+      c.timeout = RESET_TIMEOUT;
+      c.tick = RESET_TICK;
+      return c;
+    endfunction
+
+    // Mask of the stored bits of a register, zero for an unmapped or write-only word.
+    static function bit [31:0] readable_mask(bit [11:0] addr);
+      if (addr >= ADDR_MAP)
+        return 32'hFFFF_FFFF;
+      case (addr)
+        ADDR_CTRL:         return 32'h0000_0001;
+        ADDR_SERVICE_PORT: return 32'h0000_FFFF;
+        ADDR_TIMEOUT:      return 32'h0000_00FF;
+        ADDR_TICK:         return 32'h00FF_FFFF;
+        12'h030, 12'h050, 12'h070: return 32'h0000_001F;
+        default:           return 32'h0;
+      endcase
+    endfunction
+
+    static function bit mapped(bit [11:0] addr);
+      if (addr[1:0] != 0)
+        return 0;
+      if (addr >= ADDR_MAP)
+        return 1;
+      if (addr >= ADDR_COUNT && addr < ADDR_COUNT + 12'h040)
+        return 1;
+      if (addr == ADDR_SNAPSHOT || addr <= ADDR_TICK)
+        return 1;
+      for (int s = 0; s < 3; s++)
+        if (addr >= ADDR_KEY + 12'h020 * s && addr <= ADDR_LEN + 12'h020 * s)
+          return 1;
+      return 0;
+    endfunction
+
+    // Config after a completed write of one register word.
+    static function cfg_t cfg_write(cfg_t c, bit [11:0] addr, bit [31:0] data);
+      cfg_t n;
+      n = c;
+      case (addr)
+        ADDR_CTRL:         n.enable = data[0];
+        ADDR_SERVICE_PORT: n.service_port = data[15:0];
+        ADDR_TIMEOUT:      n.timeout = data[7:0];
+        ADDR_TICK:         n.tick = data[23:0];
+        default: begin
+          for (int s = 0; s < 3; s++) begin
+            for (int w = 0; w < 4; w++)
+              if (addr == ADDR_KEY + 12'h020 * s + 4 * w)
+                n.key[s][127 - 32 * w -: 32] = data;
+            if (addr == ADDR_LEN + 12'h020 * s)
+              n.len[s] = data[4:0];
+          end
+        end
+      endcase
+      return n;
+    endfunction
+
+    // MODEL SELF-TEST
+    static function int self_test(int rounds);
+      int         errors;
+      bit [127:0] key;
+      bit [127:0] filler;
+      bit [127:0] field;
+      bit [15:0]  server_id;
+      bit [159:0] first;
+      bit [159:0] second;
+      bit [63:0]  delta;
+      errors = 0;
+      for (int n = 0; n < rounds; n++)
+        for (int field_len = 8; field_len <= 16; field_len++) begin
+          key = {$urandom, $urandom, $urandom, $urandom};
+          filler = {$urandom, $urandom, $urandom, $urandom};
+          server_id = (n % 2) ? 16'($urandom_range(511)) : 16'($urandom);
+          field = encode_field(server_id, filler, field_len, key);
+          if (field & ~({128{1'b1}} << (128 - 8 * field_len)))
+            errors++;
+          if (decode_field(field, field_len, key) != server_id)
+            errors++;
+        end
+
+      // Two connection IDs of 16 bytes or more that differ by {rotl(d, 23), d} hash alike.
+      for (int n = 0; n < rounds; n++) begin
+        first = {$urandom, $urandom, $urandom, $urandom, $urandom};
+        delta = {$urandom, $urandom};
+        second = first ^ {rotl(delta, 23), delta, 32'd0};
+        if (cid_hash(first, 17) != cid_hash(second, 17))
+          errors++;
+      end
+
+      // S-box is a permutation and the bit permutation is one too
+      if (permute(64'h1) != 64'h1 || permute(64'h2) != 64'h1_0000 || permute(64'h8000_0000_0000_0000) != 64'h8000_0000_0000_0000)
+        errors++;
+      if (sbox_layer(64'h0) != 64'hCCCC_CCCC_CCCC_CCCC || sbox_layer(64'hFEDC_BA98_7654_3210) != 64'h2174_8FE3_DA09_B65C)
+        errors++;
+      return errors;
+    endfunction
+  endclass
 
   // SESSION AND TUPLE TABLES
   class cft_model;
@@ -479,6 +524,7 @@ package cft_model_pkg;
     bit [31:0]       map_word [512];
     int unsigned     map_version;
     map_change_t     map_log [$];
+    bit [31:0]       map_override [int]; // map words of writes still open
     session_t        sess [512][4];
     tuple_t          tup [512][4];
     bit [31:0]       count [16];
@@ -490,7 +536,7 @@ package cft_model_pkg;
     endfunction
 
     function void reset();
-      cfg = reset_cfg();
+      cfg = cft_ref::reset_cfg();
       for (int i = 0; i < 512; i++) begin
         map_word[i] = 0;
         for (int w = 0; w < 4; w++) begin
@@ -531,7 +577,7 @@ package cft_model_pkg;
       if (addr >= ADDR_MAP)
         write_map((addr - ADDR_MAP) >> 2, data);
       else
-        cfg = cfg_write(cfg, addr, data);
+        cfg = cft_ref::cfg_write(cfg, addr, data);
     endfunction
 
     // Value that a read of a word returns, or -1 when it is not modelled here.
@@ -573,9 +619,10 @@ package cft_model_pkg;
     endfunction
 
     // DECISION
-    // Pure: the result holds every write, and commit() applies it.
+    // Pure: the result holds every write, and commit() applies it. The map is read as it was
+    // at the given version, except for the words in map_override.
     function result_t evaluate(bit [511:0] slice, bit [31:0] side, cfg_t c, int unsigned version,
-                               int override_index, bit [31:0] override_value, longint now);
+                               longint now);
       result_t    r;
       parse_t     p;
       bit [1:0]   setting;
@@ -602,7 +649,7 @@ package cft_model_pkg;
         return r;
       end
 
-      p = parse_slice(slice, c.service_port, c.len);
+      p = cft_ref::parse_slice(slice, c.service_port, c.len);
       if (p.code != 0) begin
         r.code = p.code;
         r.verdict[63:60] = r.code;
@@ -614,9 +661,9 @@ package cft_model_pkg;
       field_len = (setting == 3) ? 0 : c.len[setting];
       decodable = setting != 3 && field_len >= 8 && field_len <= 16 && p.cid_len >= 1 + field_len;
       if (decodable)
-        r.server_id = decode_field(p.cid[151:24], field_len, c.key[setting]);
-      cid_mix = cid_hash(p.cid, p.cid_len);
-      tuple_mix = tuple_hash(p.src, p.dst, p.sport, p.dport, p.v6);
+        r.server_id = cft_ref::decode_field(p.cid[151:24], field_len, c.key[setting]);
+      cid_mix = cft_ref::cid_hash(p.cid, p.cid_len);
+      tuple_mix = cft_ref::tuple_hash(p.src, p.dst, p.sport, p.dport, p.v6);
       r.cid_set = cid_mix[8:0];
       r.cid_tag = cid_mix[35:9];
       r.tuple_set = tuple_mix[8:0];
@@ -666,7 +713,7 @@ package cft_model_pkg;
         end
       end else begin
         r.map_index = r.decoded ? int'(r.server_id[8:0]) : int'(r.cid_set);
-        entry = (override_index == r.map_index) ? override_value : map_at(r.map_index, version);
+        entry = map_override.exists(r.map_index) ? map_override[r.map_index] : map_at(r.map_index, version);
         if (!entry[31]) begin
           r.code = CODE_NO_BACKEND;
           r.verdict[63:60] = r.code;
@@ -756,7 +803,7 @@ package cft_model_pkg;
     // Applies a result when its verdict leaves the block.
     function void commit(result_t r);
       int n;
-      n = counter_of(r.code);
+      n = cft_ref::counter_of(r.code);
       count[n]++;
       if (r.insert_failed)
         count[13]++;
@@ -817,45 +864,5 @@ package cft_model_pkg;
       return total;
     endfunction
   endclass
-
-  // MODEL SELF-TEST
-  function automatic int self_test(int rounds);
-    int         errors;
-    bit [127:0] key;
-    bit [127:0] filler;
-    bit [127:0] field;
-    bit [15:0]  server_id;
-    bit [159:0] first;
-    bit [159:0] second;
-    bit [63:0]  delta;
-    errors = 0;
-    for (int n = 0; n < rounds; n++)
-      for (int field_len = 8; field_len <= 16; field_len++) begin
-        key = {$urandom, $urandom, $urandom, $urandom};
-        filler = {$urandom, $urandom, $urandom, $urandom};
-        server_id = (n % 2) ? 16'($urandom_range(511)) : 16'($urandom);
-        field = encode_field(server_id, filler, field_len, key);
-        if (field & ~({128{1'b1}} << (128 - 8 * field_len)))
-          errors++;
-        if (decode_field(field, field_len, key) != server_id)
-          errors++;
-      end
-
-    // Two connection IDs of 16 bytes or more that differ by {rotl(d, 23), d} hash alike.
-    for (int n = 0; n < rounds; n++) begin
-      first = {$urandom, $urandom, $urandom, $urandom, $urandom};
-      delta = {$urandom, $urandom};
-      second = first ^ {rotl(delta, 23), delta, 32'd0};
-      if (cid_hash(first, 17) != cid_hash(second, 17))
-        errors++;
-    end
-
-    // S-box is a permutation and the bit permutation is one too
-    if (permute(64'h1) != 64'h1 || permute(64'h2) != 64'h1_0000 || permute(64'h8000_0000_0000_0000) != 64'h8000_0000_0000_0000)
-      errors++;
-    if (sbox_layer(64'h0) != 64'hCCCC_CCCC_CCCC_CCCC || sbox_layer(64'hFEDC_BA98_7654_3210) != 64'h2174_8FE3_DA09_B65C)
-      errors++;
-    return errors;
-  endfunction
 
 endpackage
