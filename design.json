@@ -37,7 +37,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=parse +seed=2",
+      "+test=decode +seed=3",
+      "+test=collide +seed=4",
+      "+test=ageing +seed=5",
+      "+test=ahb +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=fabric_reset +seed=8",
+      "+test=reset_xfer +seed=9",
+      "+test=both_resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=backpressure +seed=11"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cft_model_pkg.sv",
