@@ -330,6 +330,8 @@ One module per file, every name prefixed ``cft_``. Kit cells appear only inside 
 
 ``FEISTEL_UNROLL`` (4, or 2 with each pair of round units used twice) is set at the first synthesis to the value whose placed estimate comes nearest 48,000 cells. Three is not built, since three rounds do not divide four over the two-cycle slot.
 
+The first synthesis counted 21,200 cells at 4 and 21,588 at 2, and the placed estimate, with the tree and hold buffers, came to about 27,100 and 27,700 (run records, Sizing). Two is nearer, so ``FEISTEL_UNROLL`` is 2. It is the larger value because at 4 the last round builds only the 16 server-ID bits. Every unit came out below its planned count, the table, tuple and hash units most, since their rules need less logic than the plan assumed. The planned size is therefore corrected to about 30,000 placed cells, the figure that the routed design reached with its clock tree and hold buffers. Nothing was padded or cut.
+
 Floorplan
 ---------
 

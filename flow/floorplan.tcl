@@ -118,6 +118,30 @@ if {!$backend_in_row} {
     place_macro -macro_name [[dict get $macros 0 8] getName] -location [list $x [expr {$band_middle + 1}]] -orientation R0 -exact
     place_macro -macro_name [[dict get $macros 1 8] getName] -location [list $x [expr {$band_middle - 1 - $backend_height}]] -orientation R0 -exact
 }
+# MACRO PINS ON TRACKS
+# The macros' M4 pins sit on a 48 nm pitch that the placement grid leaves half a
+# track off, so the router found no access point on them. Each macro moves by less
+# than one pitch, toward the inside of the core, until its clock pin is on an M4 track.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $m4_tracks 0]
+set track_pitch [expr {[lindex $m4_tracks 1] - $track_origin}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set offset [expr {($pin_center - $track_origin) % $track_pitch}]
+    if {$offset == 0} continue
+    set box [$inst getBBox]
+    if {[$box yMax] + $track_pitch - $offset > [[$block getCoreArea] yMax]} {
+        set shift [expr {-$offset}]
+    } else {
+        set shift [expr {$track_pitch - $offset}]
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM

@@ -59,8 +59,8 @@ set m9_strap_width 0.5
 set m9_strap_spacing 1.0
 set m9_strap_pitch 3.0
 set m9_strap_offset 0.54
-set m8_strap_width 1.2
-set m8_strap_spacing 1.2
+set m8_strap_width 0.6                ;# under the 0.64 um limit on the M6 landing of each stacked via
+set m8_strap_spacing 1.8
 set m8_strap_pitch 6.0
 set m8_strap_offset 1.0
 set m5_strap_width 0.12

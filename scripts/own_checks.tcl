@@ -4,7 +4,7 @@ source flow/settings.tcl
 set utilization_pct {51.0 53.0}      ;# synthesized cells and macros over the core
 set slvt_limit_pct 32.0              ;# share of cells
 set hold_area_limit_pct 10.0         ;# share of cell area
-set cell_count_range {38400 57600}   ;# 48,000 within a fifth
+set cell_count_range {24000 36000}   ;# the corrected plan of 30,000, within a fifth
 
 set stage $::env(OWN_STAGE)
 set report_file $::env(OWN_REPORT)
