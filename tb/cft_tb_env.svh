@@ -37,6 +37,7 @@ typedef struct {
 
 typedef struct {
   int        id;
+  bit        alone;     // issued with no other transfer open
   bit        write;
   bit [11:0] addr;
   bit [2:0]  size;
@@ -460,6 +461,7 @@ class cft_tb_env;
   bit        fabric_reset_armed;
   int        fabric_reset_edges;
   bit        after_fabric_reset;   // the first transfer after a fabric reset is still open
+  bit        core_ready_seen;      // STATUS read 1 since the last core reset
   longint    last_accept_hcyc;
   realtime   last_accept_time;
   int        ahb_wait_max;
@@ -498,6 +500,7 @@ class cft_tb_env;
     end
     addr_req = ahb_queue.pop_front();
     addr_req.epoch = epoch;
+    addr_req.alone = !(data_valid && is_real(data_req)) && !after_fabric_reset;
     addr_valid = 1;
     drive_address(addr_req);
     if (tracks_pending(addr_req)) begin
@@ -527,6 +530,16 @@ class cft_tb_env;
     ahb_rsp[q.id] = r;
     if (!dropped && waits > ahb_wait_max)
       ahb_wait_max = waits;
+    if (!dropped && !error && q.addr == ADDR_STATUS && !q.write && rdata[0])
+      core_ready_seen = 1;
+
+    // Access times from the address phase to the end of the data phase, for a transfer on its own
+    if (!dropped && !error && q.alone && is_real(q) && q.addr != ADDR_STATUS && core_ready_seen) begin
+      if (q.addr >= ADDR_MAP && (waits + 2 < 8 || waits + 2 > 10))
+        mismatch($sformatf("map access to %03h took %0d hclk cycles, not 8 to 10", q.addr, waits + 2));
+      if (q.addr < ADDR_MAP && (waits + 2 < 7 || waits + 2 > 8))
+        mismatch($sformatf("register access to %03h took %0d hclk cycles, not 7 to 8", q.addr, waits + 2));
+    end
     for (int k = 0; k < pending.size(); k++)
       if (pending[k].id == q.id) begin
         if (dropped)
@@ -796,6 +809,7 @@ class cft_tb_env;
   endfunction
 
   function void core_reset_fell();
+    core_ready_seen = 0;
     rst_fall_cyc = cyc;
     core_down = 1;
     model_cleared = 0;
