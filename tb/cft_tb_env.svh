@@ -310,6 +310,9 @@ class cft_tb_env;
   endfunction
 
   function void reset_step();
+    // A rise of rst_n in this very time step may not have been recorded yet
+    if (core_down && vif.rst_n && rst_rise_cyc < rst_fall_cyc)
+      core_reset_rose();
     if (core_down) begin
       if (cyc >= rst_fall_cyc + 3 && !model_cleared) begin
         model.reset();
@@ -459,7 +462,6 @@ class cft_tb_env;
   longint    fabric_reset_at;      // hcyc at whose falling edge hresetn drops
   int        fabric_reset_offset;  // arms a reset this many cycles after the next accepted transfer
   bit        fabric_reset_armed;
-  int        fabric_reset_edges;
   bit        after_fabric_reset;   // the first transfer after a fabric reset is still open
   bit        core_ready_seen;      // STATUS read 1 since the last core reset
   longint    last_accept_hcyc;
@@ -533,8 +535,10 @@ class cft_tb_env;
     if (!dropped && !error && q.addr == ADDR_STATUS && !q.write && rdata[0])
       core_ready_seen = 1;
 
-    // Access times from the address phase to the end of the data phase, for a transfer on its own
-    if (!dropped && !error && q.alone && is_real(q) && q.addr != ADDR_STATUS && core_ready_seen) begin
+    // Access times from the address phase to the end of the data phase, for a transfer on its own.
+    // They hold for the functional clk of 0.943 ns only.
+    if (!dropped && !error && q.alone && is_real(q) && q.addr != ADDR_STATUS && core_ready_seen &&
+        clk_period > 0.933 && clk_period < 0.953) begin
       if (q.addr >= ADDR_MAP && (waits + 2 < 8 || waits + 2 > 10))
         mismatch($sformatf("map access to %03h took %0d hclk cycles, not 8 to 10", q.addr, waits + 2));
       if (q.addr < ADDR_MAP && (waits + 2 < 7 || waits + 2 > 8))
@@ -567,7 +571,6 @@ class cft_tb_env;
                vif.hreadyout, vif.hresp, vif.hrdata);
     if (!vif.hresetn) begin
       // The slave has seen the reset at the last rising edge
-      fabric_reset_edges++;
       if (data_valid && is_real(data_req))
         ahb_complete(data_req, 0, 1, 0, data_waits);
       if (addr_valid)
@@ -575,7 +578,7 @@ class cft_tb_env;
       data_valid = 0;
       addr_valid = 0;
       drive_idle();
-      if (fabric_reset_edges >= 1 && (vif.hreadyout !== 1'b1 || vif.hresp !== 1'b0))
+      if (hcyc >= 1 && (vif.hreadyout !== 1'b1 || vif.hresp !== 1'b0))
         mismatch("AHB slave is not idle during the fabric reset");
       error_first = 0;
       seen_ready = 1;
@@ -621,8 +624,6 @@ class cft_tb_env;
       fabric_reset_at = -1;
     end
     if (fabric_reset_left > 0) begin
-      if (vif.hresetn)
-        fabric_reset_edges = 0;
       vif.hresetn = 0;
       fabric_reset_left--;
     end else if (!vif.hresetn) begin
@@ -789,7 +790,7 @@ class cft_tb_env;
     hcyc = 0;
     tick_period = 1;
     core_down = 1;
-    rst_rise_cyc = 1 << 40;
+    rst_rise_cyc = -1;
     seen_ready = 1;
     fabric_reset_left = 8;
     fabric_reset_at = -1;

@@ -303,7 +303,7 @@
       case_code(edge_frame(0, 0, ihl, 1, 12), 0, "IPv4 options");
 
     // Fragments
-    f = base_frame();
+    f = edge_frame(0, 0, 5, 0, 0);
     words = '{16'h2000, 16'h0001, 16'h1FFF, 16'h3FFF, 16'h6000};
     foreach (words[k]) begin
       f.frag = words[k];
