@@ -43,6 +43,16 @@ module cft_tb;
 
   assign bus.hready = bus.hreadyout;
 
+  // The simulator settles logic fed only by writes through the virtual interface
+  // once, at start, so the slave's address decode never saw a later address. The AHB
+  // inputs therefore reach the design through copies that this module makes itself.
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+
   cft dut (
     .clk       (bus.clk),
     .rst_n     (bus.rst_n),
@@ -56,12 +66,12 @@ module cft_tb;
     .vrd_data  (bus.vrd_data),
     .pay_in    (bus.pay_in),
     .pay_out   (bus.pay_out),
-    .hsel      (bus.hsel),
-    .haddr     (bus.haddr),
-    .htrans    (bus.htrans),
-    .hwrite    (bus.hwrite),
-    .hsize     (bus.hsize),
-    .hwdata    (bus.hwdata),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
     .hready    (bus.hready),
     .hreadyout (bus.hreadyout),
     .hresp     (bus.hresp),
@@ -116,9 +126,16 @@ module cft_tb;
     if (env != null && env.started)
       env.clk_step();
 
-  always @(negedge bus.hclk)
+  always @(negedge bus.hclk) begin
     if (env != null && env.started)
       env.ahb_step();
+    ahb_hsel = bus.hsel;
+    ahb_haddr = bus.haddr;
+    ahb_htrans = bus.htrans;
+    ahb_hwrite = bus.hwrite;
+    ahb_hsize = bus.hsize;
+    ahb_hwdata = bus.hwdata;
+  end
 
   always @(negedge bus.rst_n)
     if (env != null && env.started)
