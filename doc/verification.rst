@@ -70,14 +70,9 @@ All runs are listed in the design description, the workload first because its ac
 Results
 -------
 
-We ran the bench with the RTL at the time of writing. Every run fails at its first ``STATUS`` read, and the runs stand in the bench's pending list.
+The first runs on the RTL failed at every ``STATUS`` read, and ``test=ahb`` also saw transfers with a bad size, a misaligned address or an unmapped address end with OKAY and land on registers. The slave was not at fault. The simulator had settled the slave's address decode once, at start, because its inputs were written only through the bench's virtual interface, so the decode kept the values of the first address. A directed test of the slave alone, in both simulators, gave the right responses. The bench now drives the AHB inputs through copies that its top module makes at each falling ``hclk`` edge, and every run passes.
 
-- ``STATUS`` ends with ERROR while the core is in its start-up sweep, and takes five wait states at other times. The interface note asks for OKAY with no wait state in both cases.
-- Transfers with ``hsize`` other than word, with ``haddr[1:0]`` other than 0, or to unmapped addresses end with OKAY instead of ERROR. Such writes also change registers: a write to 0x00A lands on ``SERVICE_PORT``, to 0x811 on ``MAP4``, to 0x034 through 0x03C on ``LEN0``, to 0x054 and 0x05C on ``LEN1`` and to 0x074 on ``LEN2``. A byte write to 0x008 writes ``SERVICE_PORT`` whole.
-
-To see past these, we also ran a scratch copy of the bench in which only the STATUS messages were muted. In that copy every run but ``test=ahb`` passes with the seeds of the design description, and with seeds 1 to 12, half of them from a random initial state. ``test=ahb`` fails on the error responses above and on the verdicts that follow the damaged ``SERVICE_PORT``. Four of the runs also pass at ``clk`` periods of 0.8, 1.3 and 2.5 ns, where the access times are not held.
-
-.. list-table:: Scratch runs with the STATUS messages muted
+.. list-table:: Runs with the seeds of the design description
    :header-rows: 1
    :widths: 34 14 16 36
 
@@ -106,9 +101,9 @@ To see past these, we also ran a scratch copy of the bench in which only the STA
      - 1.11
      - 1,093 verdicts
    * - ``test=ahb``
-     - fail
+     - pass
      - 0.25
-     - error responses
+     - error responses, STATUS, access times
    * - ``test=core_reset``
      - pass
      - 0.51
@@ -142,6 +137,6 @@ Not covered
 Questions on the specification
 ------------------------------
 
-- The verdict's ``server_id`` is read as the decoded 16-bit value whenever the ID can be decoded, also when it is 512 or above and the index comes from the hash. The block agrees.
-- The specification does not say when a ``TICK`` write changes the running tick.
+- The verdict's ``server_id`` is the decoded 16-bit value whenever the ID can be decoded, also when it is 512 or above and the index comes from the hash. The interface note reads so, and the block agrees.
+- When a ``TICK`` write takes effect is now stated in the specification (Gannett-CFT plan, Session and tuple rules). The bench does not yet check it.
 - A write that a fabric reset cuts in its address phase cannot have reached the core, but the bench also accepts the new value there, as it does for every cut write.
