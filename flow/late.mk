@@ -9,7 +9,7 @@ LATE_INPUTS := $(FLOW_COMMON) flow/scenes.tcl $(CONSTRAINTS) tools/late.mk
 
 include tools/late.mk
 
-.PHONY: cts groute route eco final gds views clock-report own-checks scan-sim xprop-sim \
+.PHONY: cts groute route eco final gds views clock-report own-checks scan-sim xprop-sim picture-routed \
     own-script-tests clock-report-bad own-checks-bad scan-sim-bad xprop-sim-bad signoff
 
 $(eval $(call stamp,cts,$(BUILD)/dplace.odb flow/cts.tcl $(LATE_INPUTS)))
@@ -130,3 +130,9 @@ signoff:
 	for check in clock-report own-checks scan-sim xprop-sim; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
+
+# PICTURE OF THE ROUTED DESIGN
+picture-routed: $(FINAL)/$(DESIGN).def
+	PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_PNG=$(FINAL)/layout.png PICTURE_WIDTH=480 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FINAL)/picture.log 2>&1
+	cp $(FINAL)/layout.png doc/layout.png
