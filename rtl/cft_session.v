@@ -429,20 +429,23 @@ module cft_session (
   // write back at the following even edge.
   reg [1:0]   sweep_state;
   reg         sweep_bank;
-  reg [15:0]  sweep_pointer;            // row pointer of each bank
+  reg [7:0]   sweep_row0;               // row pointer of bank 0
+  reg [7:0]   sweep_row1;               // row pointer of bank 1
   reg [255:0] sweep_data;
   reg [3:0]   sweep_skip;
   reg [3:0]   sweep_mark;
 
   wire       sweep_read      = (sweep_state == 2'd0) & phase & ~init_busy;
   wire       sweep_bank_next = lookup ? ~cid_set[8] : ~sweep_bank;
-  wire [7:0] sweep_row       = sweep_pointer[8 * sweep_bank +: 8];
+  wire [7:0] sweep_row       = sweep_bank ? sweep_row1 : sweep_row0;
+  wire [15:0] sweep_rows     = {sweep_row1, sweep_row0};
 
   always @(posedge clk) begin
     if (!rst_core_n) begin
       sweep_state   <= 2'd0;
       sweep_bank    <= 1'b1;
-      sweep_pointer <= 16'd0;
+      sweep_row0    <= 8'd0;
+      sweep_row1    <= 8'd0;
     end else begin
       if (sweep_read) begin
         sweep_state <= 2'd1;
@@ -450,8 +453,11 @@ module cft_session (
       end else if (sweep_state != 2'd0) begin
         sweep_state <= sweep_state + 2'd1;
       end
-      if (sweep_state == 2'd3) begin
-        sweep_pointer[8 * sweep_bank +: 8] <= sweep_row + 8'd1;
+      if (sweep_state == 2'd3 && !sweep_bank) begin
+        sweep_row0 <= sweep_row0 + 8'd1;
+      end
+      if (sweep_state == 2'd3 && sweep_bank) begin
+        sweep_row1 <= sweep_row1 + 8'd1;
       end
     end
   end
@@ -493,7 +499,7 @@ module cft_session (
       wire header_write = write_en & (write_set[8] == bank);
       wire swept_write  = sweep_write & (sweep_bank == bank);
 
-      assign ram_addr[8 * bank +: 8] = header_read ? cid_set[7:0] : init_busy ? init_row : header_write ? write_set[7:0] : sweep_pointer[8 * bank +: 8];
+      assign ram_addr[8 * bank +: 8] = header_read ? cid_set[7:0] : init_busy ? init_row : header_write ? write_set[7:0] : sweep_rows[8 * bank +: 8];
 
       for (way = 0; way < 4; way = way + 1) begin : g_way
         wire header_target = header_write & (write_way == way);

@@ -23,7 +23,7 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/cft.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step function signoff run signoff/cft.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
