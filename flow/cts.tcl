@@ -12,6 +12,7 @@ set delay_buffer BUFx12_ASAP7_75t_L
 set trim_buffer BUFx2_ASAP7_75t_L
 set skew_limit 30                    ;# ps at SS, flops of one clock
 set tree_target 278                  ;# ps, mean flop arrival at SS before the SRAM drivers
+set hclk_target 295                  ;# ps, mean hclk flop arrival at SS before routing
 set sram_lead 40                     ;# ps ahead of the mean flop arrival at SS
 set routing_drift 14                 ;# ps that routing adds to the flops and not to the SRAM drivers
 set sram_window 6                    ;# ps either side of the aim
@@ -80,31 +81,39 @@ estimate_parasitics -placement
 # The edge flops must meet the neighbours' registers at 280 to 320 ps, so a
 # tree that came out short gets buffers ahead of its root: whole ones while
 # they bring the mean nearer the target, then one small buffer if that
-# helps. The SRAM drivers and routing add some 20 ps later, so the target
-# lies below the middle of the window.
-proc add_root_delay {cell index} {
+# helps. The SRAM drivers and routing add some 20 ps to clk later, so its
+# target lies below the middle of the window. The hclk tree is small and
+# fast, so it takes most of its insertion from these buffers.
+proc add_root_delay {port cell index} {
     global block
-    set root_net [[[$block findBTerm clk] getNet] getName]
-    insert_buffer -buffer_cell $cell -net $root_net -buffer_name clk_delay_$index -net_name clk_delayed_$index
+    set root_net [[[$block findBTerm $port] getNet] getName]
+    insert_buffer -buffer_cell $cell -net $root_net -buffer_name ${port}_delay_$index -net_name ${port}_delayed_$index
     estimate_parasitics -placement
 }
 
-set mean [mean_flop_arrival clk]
-puts [format "CTS mean flop arrival at SS %.1f ps" $mean]
-set step 20.0                        ;# ps, first guess of one delay buffer at SS
-set added 0
-while {$added < 10 && abs($mean + $step - $tree_target) < abs($mean - $tree_target)} {
-    add_root_delay $delay_buffer [incr added]
-    set previous $mean
-    set mean [mean_flop_arrival clk]
-    set step [expr {$mean - $previous}]
-    puts [format "CTS root delay %d, mean flop arrival at SS %.1f ps" $added $mean]
+proc pad_root {port target limit} {
+    global delay_buffer trim_buffer
+    set mean [mean_flop_arrival $port]
+    puts [format "CTS %s mean flop arrival at SS %.1f ps" $port $mean]
+    set step 20.0                    ;# ps, first guess of one delay buffer at SS
+    set added 0
+    while {$added < $limit && abs($mean + $step - $target) < abs($mean - $target)} {
+        add_root_delay $port $delay_buffer [incr added]
+        set previous $mean
+        set mean [mean_flop_arrival $port]
+        set step [expr {$mean - $previous}]
+        puts [format "CTS %s root delay %d, mean flop arrival at SS %.1f ps" $port $added $mean]
+    }
+    if {$mean < $target - $step / 4} {
+        add_root_delay $port $trim_buffer [incr added]
+        set mean [mean_flop_arrival $port]
+        puts [format "CTS %s root delay %d (trim), mean flop arrival at SS %.1f ps" $port $added $mean]
+    }
+    return $mean
 }
-if {$mean < $tree_target - $step / 4} {
-    add_root_delay $trim_buffer [incr added]
-    set mean [mean_flop_arrival clk]
-    puts [format "CTS root delay %d (trim), mean flop arrival at SS %.1f ps" $added $mean]
-}
+
+set mean [pad_root clk $tree_target 10]
+pad_root hclk $hclk_target 20
 
 # SRAM CLOCK TAPS
 # A macro clock pin loads 25 fF, as much as fifty flops, so each macro gets a

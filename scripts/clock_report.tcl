@@ -145,20 +145,23 @@ say ""
 
 # EDGE FLOPS
 # The registers fed by the west inputs and those that drive the east outputs
-# and hdr_ready meet the neighbours' edge flops.
+# and hdr_ready meet the neighbours' edge flops. The AHB port flops on hclk are
+# held to the same window.
 set groups {
-    header_in  in  {hdr_valid hdr_data[*] hdr_side[*]}
-    payload_in in  {pay_in[*]}
-    payload_out out {pay_out[*]}
-    verdict    out {vrd_valid vrd_data[*]}
-    ready      out {hdr_ready}
+    header_in   clk  in  {hdr_valid hdr_data[*] hdr_side[*]}
+    payload_in  clk  in  {pay_in[*]}
+    payload_out clk  out {pay_out[*]}
+    verdict     clk  out {vrd_valid vrd_data[*]}
+    ready       clk  out {hdr_ready}
+    ahb_in      hclk in  {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}
+    ahb_out     hclk out {hreadyout hresp hrdata[*]}
 }
 lassign $edge_window low high
 set judged [expr {$corner eq $edge_corner}]
 say [format "Edge flops%s" [expr {$judged ? ", window $low to $high ps" : ", not judged at this corner"}]]
-foreach {group direction patterns} $groups {
+foreach {group clock direction patterns} $groups {
     set pins [edge_registers [get_ports $patterns] $direction]
-    set times [arrivals clk $pins]
+    set times [arrivals $clock $pins]
     if {![dict size $times]} {
         miss "$group: no register found"
         continue
