@@ -616,8 +616,12 @@
     frame_t    m;
     frame_t    n;
     bit [63:0] delta;
+    bit [63:0] mix_low;
+    bit [63:0] mix_high;
     bit [31:0] old_word;
     bit [31:0] new_word;
+    bit [15:0] port_low;
+    bit [15:0] port_high;
     int        s;
     int        t;
     int        t1;
@@ -855,6 +859,37 @@
       wait_source(8);
     end
     wait_idle();
+
+    // The destination port is part of the tuple. One flow is seen under a service port and then
+    // under the port with one bit flipped, for every bit around 8443 (0x20FB). It migrates when the
+    // tuple hash tells the two ports apart, and hits when it does not (bits 10 to 13 reach neither
+    // the tuple set nor the tag).
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      port_low = 16'd8443 & ~(16'd1 << bit_index);
+      port_high = 16'd8443 | (16'd1 << bit_index);
+      reg_write(ADDR_SERVICE_PORT, 32'(port_low));
+      x = flow_at(next_set(), next_tuple_set(-1), KIND_SERVER);
+      result_log.delete();
+      send_wait(x);
+      reg_write(ADDR_SERVICE_PORT, 32'(port_high));
+      x.dport = port_high;
+      send_wait(x);
+      mix_low = cft_ref::tuple_hash(x.src, x.dst, x.sport, port_low, x.v6);
+      mix_high = cft_ref::tuple_hash(x.src, x.dst, x.sport, port_high, x.v6);
+      expect_result(0, CODE_NEW, -1, 1, "flow under the lower port");
+      expect_result(1, (mix_low[28:0] == mix_high[28:0]) ? CODE_HIT : CODE_MIGRATED, -1, -1,
+                    $sformatf("same flow with port bit %0d set", bit_index));
+    end
+
+    // Mixed traffic under a service port whose bit 8 is 0, from flows made under it
+    reg_write(ADDR_SERVICE_PORT, 8443);
+    flows.delete();
+    for (int k = 0; k < 1500; k++) begin
+      send(workload_frame());
+      wait_source(16);
+    end
+    wait_idle();
+    reg_write(ADDR_SERVICE_PORT, 443);
     check_model();
     check_counters("collide");
     print_summary("collide");
@@ -870,37 +905,95 @@
       @(negedge vif.clk);
   endtask
 
+  // Way that the victim rule picks among four live ways, the oldest and the lowest on a tie.
+  function int oldest_way(int ages [4]);
+    int way;
+    way = 0;
+    for (int w = 1; w < 4; w++)
+      if (ages[w] > ages[way])
+        way = w;
+    return way;
+  endfunction
+
   task test_ageing();
-    frame_t probe;
-    frame_t w [8];
-    frame_t x;
-    frame_t y;
-    frame_t old_flows [$];
-    longint old_ticks [$];
-    longint t0;
-    int     s;
-    int     probes;
-    int     marked;
-    int     timeout;
+    frame_t    probe;
+    frame_t    w [8];
+    frame_t    x;
+    frame_t    y;
+    frame_t    early [6];
+    frame_t    late [6];
+    frame_t    member [12][4];
+    frame_t    intruder [12];
+    frame_t    old_flows [$];
+    longint    old_ticks [$];
+    longint    t0;
+    longint    boundary;
+    int        ages [12][4];
+    int        s;
+    int        probes;
+    int        marked;
+    int        timeout;
 
     timeout = 6;
 
-    // The tick is shortened first, while the running count is still small
+    // TICK LENGTH
+    // A TICK of 20 written early in tick 0 applies to that tick, so tick k starts 5,376 k cycles
+    // after the core reset ends, two cycles after rst_n rises. A header takes now four cycles after
+    // its acceptance, which the anchor allows for. Every header below stays 48 cycles or more away
+    // from a boundary, well clear of both offsets.
     wait_core_ready();
-    reg_write(ADDR_TICK, 0);
-    tick_period = 256;
+    reg_write(ADDR_TICK, 20);
+    tick_tracking = 1;
+    tick_known = 1;
+    tick_period = 21 * 256;
+    tick_anchor = rst_rise_cyc + 2 - 4;
+    tick_base = 0;
+    if (cyc > tick_anchor + tick_period / 2)
+      fatal("the TICK write did not land early in tick 0");
     load_keys();
     load_lens(len_default);
     load_map(0, 512);
-    reg_write(ADDR_TIMEOUT, 0);
+    reg_write(ADDR_TIMEOUT, 2);
     reg_write(ADDR_CTRL, 1);
     shuffle_pools();
 
-    // Calibration: with no timeout, a flow sent in every slot hits until the first tick boundary
-    tick_tracking = 1;
-    tick_known = 0;
-    tick_now = 0;
+    // Pairs made in tick k: one is seen at the end of tick k + 2 (age 2, a hit), the other at the
+    // start of tick k + 3 (age 3, dead)
+    t0 = now_at(cyc) + 1;
+    for (int k = 0; k < 8; k++) begin
+      if (k < 6) begin
+        early[k] = flow_at(next_set(), next_tuple_set(-1), KIND_SERVER);
+        late[k] = flow_at(next_set(), next_tuple_set(-1), KIND_SERVER);
+        wait_tick(t0 + k, tick_period / 2);
+        send(early[k]);
+        send(late[k]);
+      end
+      if (k >= 2) begin
+        wait_tick(t0 + k + 1, -48);
+        result_log.delete();
+        send_wait(early[k - 2]);
+        wait_tick(t0 + k + 1, 48);
+        send_wait(late[k - 2]);
+        expect_result(0, CODE_HIT, -1, -1, "age of TIMEOUT ticks just before a boundary");
+        expect_result(1, CODE_NEW, -1, -1, "age past TIMEOUT just after the boundary");
+      end
+    end
+    $display("ageing: tick boundaries %0d to %0d at %0d cycles from the core reset checked", t0 + 3, t0 + 8,
+             tick_period);
+
+    // A TICK of 0 written 288 cycles into a tick ends that tick at its next 256-cycle step
+    reg_write(ADDR_TIMEOUT, 0);
+    t0 = now_at(cyc) + 1;
     probe = flow_at(next_set(), next_tuple_set(-1), KIND_SERVER);
+    wait_tick(t0, 256 + 32);
+    reg_write(ADDR_TICK, 0);
+    boundary = tick_anchor + (t0 - tick_base) * tick_period + 512;
+
+    // Calibration: with no timeout, a flow sent in every slot hits until the next tick boundary.
+    // The boundary found must be the one just predicted.
+    tick_period = 256;
+    tick_now = t0;
+    tick_known = 0;
     probes = 0;
     while (!tick_known && probes < 1400) begin
       send(probe);
@@ -910,12 +1003,66 @@
     wait_idle();
     if (!tick_known)
       fatal("no tick boundary seen within 2,800 cycles at TICK = 0");
-    $display("ageing: tick boundary at cycle %0d", tick_anchor);
+    if (tick_anchor < boundary - 8 || tick_anchor > boundary + 8)
+      mismatch($sformatf("tick after the TICK write ended at cycle %0d, expected near %0d", tick_anchor, boundary));
+    $display("ageing: tick boundary at cycle %0d, %0d from the predicted one", tick_anchor, tick_anchor - boundary);
 
     // Every way is now dead; two sweep passes later each is marked once
     wait_cycles(256 + 4400);
     marked = model.sweep_all(now_at(cyc));
     check_counters("ageing after calibration");
+
+    // VICTIM AGES
+    // Each set holds four live sessions whose last headers leave the ages below when a new flow
+    // arrives. Gaps of 9 ticks put the oldest in each way in turn. Ties and one-tick gaps at ages
+    // 255 and 0 make a single age bit read wrongly change the victim.
+    ages = '{'{27, 18, 9, 0}, '{0, 27, 18, 9}, '{9, 0, 27, 18}, '{18, 9, 0, 27},
+             '{255, 255, 254, 253}, '{253, 255, 255, 254}, '{254, 253, 255, 255}, '{252, 253, 254, 255},
+             '{0, 0, 0, 0}, '{0, 1, 0, 0}, '{0, 0, 1, 1}, '{0, 0, 0, 1}};
+    reg_write(ADDR_TIMEOUT, 255);
+    for (int p = 0; p < 12; p++) begin
+      s = next_set();
+      for (int v = 0; v < 4; v++)
+        member[p][v] = flow_at(s, next_tuple_set(-1), KIND_SERVER);
+      intruder[p] = flow_at(s, next_tuple_set(-1), KIND_SERVER);
+    end
+    t0 = now_at(cyc) + 1;
+    wait_tick(t0, 16);
+    result_log.delete();
+    for (int p = 0; p < 12; p++)
+      for (int v = 0; v < 4; v++)
+        send(member[p][v]);
+    wait_idle();
+    for (int p = 0; p < 12; p++)
+      for (int v = 0; v < 4; v++)
+        expect_result(4 * p + v, CODE_NEW, v, -1, "sessions of one set made in way order");
+    for (int age = 254; age >= 0; age--) begin
+      bit due;
+      due = 0;
+      for (int p = 0; p < 12; p++)
+        for (int v = 0; v < 4; v++)
+          due |= ages[p][v] == age;
+      if (!due)
+        continue;
+      wait_tick(t0 + 255 - age, 16);
+      result_log.delete();
+      for (int p = 0; p < 12; p++)
+        for (int v = 0; v < 4; v++)
+          if (ages[p][v] == age)
+            send(member[p][v]);
+      wait_idle();
+      foreach (result_log[k])
+        expect_result(k, CODE_HIT, -1, -1, "refresh of a session that sets its age");
+    end
+    result_log.delete();
+    for (int p = 0; p < 12; p++)
+      send(intruder[p]);
+    wait_idle();
+    if (now_at(cyc) != t0 + 255)
+      fatal("victim schedule ran past its tick");
+    for (int p = 0; p < 12; p++)
+      expect_result(p, CODE_NEW_EVICT, oldest_way(ages[p]), -1,
+                    $sformatf("eviction among ages %0d %0d %0d %0d", ages[p][0], ages[p][1], ages[p][2], ages[p][3]));
     reg_write(ADDR_TIMEOUT, timeout);
 
     // Eviction picks the oldest live way, and the lowest way on a tie
