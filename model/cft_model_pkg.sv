@@ -603,13 +603,14 @@ package cft_model_pkg;
       return e.valid && !e.marked && (now - e.stamp) <= timeout;
     endfunction
 
-    // Marks every dead way, as after a full pass of the age sweep.
-    function int sweep_all(longint now);
+    // Marks every dead way, as after a full pass of the age sweep, in one bank (0 or 1) or in both (-1).
+    function int sweep_all(longint now, int bank = -1);
       int marked_now;
       marked_now = 0;
       for (int s = 0; s < 512; s++)
         for (int w = 0; w < 4; w++)
-          if (sess[s][w].valid && !sess[s][w].marked && (now - sess[s][w].stamp) > cfg.timeout) begin
+          if ((bank < 0 || s / 256 == bank) &&
+              sess[s][w].valid && !sess[s][w].marked && (now - sess[s][w].stamp) > cfg.timeout) begin
             sess[s][w].marked = 1;
             marked_now++;
           end

@@ -591,6 +591,19 @@
     return 0;
   endfunction
 
+  // A fresh session set in the given bank.
+  function int next_set_in(int bank);
+    int s;
+    for (int k = 0; k < set_pool.size(); k++)
+      if (set_pool[k][8] == bank[0]) begin
+        s = set_pool[k];
+        set_pool.delete(k);
+        return s;
+      end
+    fatal("session sets used up");
+    return 0;
+  endfunction
+
   function frame_t flow_at(int set, int tuple_set, int kind);
     frame_t f;
     f = make_flow(kind);
@@ -924,6 +937,10 @@
     frame_t    late [6];
     frame_t    member [12][4];
     frame_t    intruder [12];
+    frame_t    quiet [16];
+    frame_t    stream [8];
+    bit        stream_stop;
+    bit [31:0] swept;
     frame_t    old_flows [$];
     longint    old_ticks [$];
     longint    t0;
@@ -1149,6 +1166,50 @@
     check_model();
     check_counters("ageing");
     $display("ageing: sweep counter between %0d and %0d", model.swept_low, model.swept_high);
+
+    // ONE-BANK STREAMS
+    // Every way is marked now, so the snapshot just read fixes counter 14. Headers that all read
+    // one bank, back to back, leave each read edge of the other bank to the sweep. Sessions that
+    // die in the other bank during such a stream are marked within two passes of that bank.
+    reg_read(ADDR_COUNT + 12'(4 * 14), swept);
+    model.swept_low = swept;
+    model.swept_high = swept;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int k = 0; k < 16; k++)
+        quiet[k] = flow_at(next_set_in(1 - bank), next_tuple_set(-1), KIND_SERVER);
+      for (int k = 0; k < 8; k++)
+        stream[k] = flow_at(next_set_in(bank), next_tuple_set(-1), KIND_SERVER);
+      result_log.delete();
+      for (int k = 0; k < 16; k++)
+        send(quiet[k]);
+      wait_idle();
+      for (int k = 0; k < 16; k++)
+        expect_result(k, CODE_NEW, -1, -1, "session in the bank left to the sweep");
+      t0 = now_at(cyc);
+      stream_stop = 0;
+      fork
+        for (int k = 0; !stream_stop; k++) begin
+          send(stream[k % 8]);
+          wait_source(8);
+        end
+        begin
+          while (now_at(cyc) < t0 + timeout + 2)
+            @(negedge vif.clk);
+          wait_cycles(2 * 1024 + 512);
+          marked = model.sweep_all(now_at(cyc), 1 - bank);
+          if (marked < 16)
+            fatal($sformatf("only %0d ways of bank %0d died during the stream", marked, 1 - bank));
+          check_counters($sformatf("bank %0d swept during a stream on bank %0d", 1 - bank, bank));
+          stream_stop = 1;
+        end
+      join
+      wait_idle();
+    end
+
+    wait_cycles((timeout + 2) * 256 + 4400);
+    marked = model.sweep_all(now_at(cyc));
+    check_model();
+    check_counters("ageing after the one-bank streams");
     print_summary("ageing");
     tick_tracking = 0;
   endtask
