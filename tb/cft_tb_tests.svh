@@ -1618,6 +1618,10 @@
     bit [127:0] new_key;
     int         index;
     realtime    start;
+    ahb_req_t   pair [$];
+    ahb_rsp_t   pair_rsp [$];
+    ahb_rsp_t   attempt;
+    bit [31:0]  kept;
 
     bring_up(1);
 
@@ -1694,6 +1698,56 @@
             send_wait(key_probe(new_key));
         end
       end
+
+    // Core reset at each clk edge while a second write waits behind the first one's acknowledge.
+    // Neither may land after the reset, whatever responses they got.
+    for (int offset = 0; offset < 48; offset++) begin
+      pair.delete();
+      pair.push_back(req_write(ADDR_TIMEOUT, 32'(1 + rng.below(100))));
+      pair.push_back(req_write(ADDR_SERVICE_PORT, 32'(1000 + rng.below(60000))));
+      done = 0;
+      fork
+        begin
+          ahb_run(pair, pair_rsp);
+          done = 1;
+        end
+      join_none
+      start = $realtime;
+      while (!(last_accept_time >= start || done))
+        @(vif.hclk);
+      if (last_accept_time + offset * clk_period + 0.13 > $realtime)
+        #(last_accept_time + offset * clk_period + 0.13 - $realtime);
+      core_reset_pulse();
+      while (!done)
+        @(negedge vif.hclk);
+      foreach (pair_rsp[k])
+        if (pair_rsp[k].dropped)
+          mismatch($sformatf("core reset at %0d: write %0d of a pair got no response", offset, k));
+      wait_core_ready();
+      reg_check(ADDR_TIMEOUT, 32'(RESET_TIMEOUT), $sformatf("core reset at %0d behind a pair", offset));
+      reg_check(ADDR_SERVICE_PORT, 32'(RESET_SERVICE_PORT), $sformatf("core reset at %0d behind a pair", offset));
+    end
+
+    // Writes that meet the end of the start-up sweep, each followed by a STATUS read. A write that
+    // ends with ERROR has no effect, on either side of the point where the sweep ends.
+    for (int phase = 0; phase < 16; phase++) begin
+      repeat (phase % 6)
+        @(negedge vif.hclk);
+      #(0.37 * phase);
+      core_reset_pulse();
+      kept = RESET_SERVICE_PORT;
+      r.rdata = 0;
+      for (int k = 0; !r.rdata[0]; k++) begin
+        if (k > 400)
+          fatal("STATUS.core_ready did not rise after the core reset");
+        new_value = 32'(2000 + 16 * phase + k);
+        ahb_one(req_write(ADDR_SERVICE_PORT, new_value), attempt);
+        if (!attempt.error && !attempt.dropped)
+          kept = new_value;
+        ahb_one(req_read(ADDR_STATUS), r);
+      end
+      reg_check(ADDR_SERVICE_PORT, kept, $sformatf("writes across the end of the sweep, phase %0d", phase));
+    end
     wait_idle();
     load_keys();
     load_lens(len_default);
