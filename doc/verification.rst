@@ -18,8 +18,8 @@ Where the specification allows more than one outcome, the bench accepts exactly 
 
 - A header accepted while a register or map write is still open is checked against the old and the new value.
 - A write cut short by a fabric reset may or may not take effect. The word is settled by the next read, or, for a write-only key, by the first later header whose verdict tells the two keys apart. A read that returns anything but the old or the new word fails.
-- The tick phase is not visible at the ports. The ageing run first finds a tick boundary with ``TIMEOUT`` at 0 and a probe flow sent in every slot. After that it places every header in the middle of a tick.
-- A dead way that a header reuses may or may not have been marked by the sweep, so counter 14 is held to a range. After an idle time of two full sweep passes the model marks every dead way, and the range closes.
+- The tick phase is not visible at the ports, so the ageing run places ticks by the rules of the specification. Tick k starts (``TICK`` + 1) x 256 k cycles after the core reset ends, which is two cycles after ``rst_n`` rises, and a header takes ``now`` four cycles after its acceptance. Headers near a boundary are kept 48 cycles or more away from it. After a ``TICK`` write that ends a running tick early, a probe flow sent in every slot with ``TIMEOUT`` at 0 finds the boundary to the slot, and it must lie within 8 cycles of the predicted one. From there the run places every header by that boundary.
+- A dead way that a header reuses may or may not have been marked by the sweep, so counter 14 is held to a range. After an idle time of two full sweep passes the model marks every dead way. A snapshot read at that point gives the count exactly, and the ageing run then closes the range on it.
 
 Runs
 ----
@@ -43,10 +43,10 @@ All runs are listed in the design description, the workload first because its ac
      - Model self-test (encode and decode round trip), every ``L`` from 8 to 16 on all three settings, server IDs below and above 512, fields too short to decode, setting 3, lengths outside 8 to 16
      -
    * - ``test=collide``
-     - One set filled back to back and evicted, five bindings into one tuple set, unbound retries, a same-set and tag pair from two flows (bound and unbound), migration inside a full tuple set, to another set of the same bank (freed way left out) and of the other bank, two sessions on one tuple, a map word rewritten during traffic then a migration, NO_BACKEND, a victim whose binding lies in the new tuple set, random traffic on three sets and six tuples
+     - One set filled back to back and evicted, five bindings into one tuple set, unbound retries, a same-set and tag pair from two flows (bound and unbound), migration inside a full tuple set, to another set of the same bank (freed way left out) and of the other bank, two sessions on one tuple, a map word rewritten during traffic then a migration, NO_BACKEND, a victim whose binding lies in the new tuple set, random traffic on three sets and six tuples, one flow under two service ports that differ in one bit (each of the 16 bits around 8443), 1,500 mixed headers under ``SERVICE_PORT`` 8443
      - first 6 and 7, second 1 and 2
    * - ``test=ageing``
-     - Tick calibration, eviction of the oldest live way and the lower way on a tie, a session live at an age of ``TIMEOUT`` and dead one tick later, a session idle for 515 ticks, headers at the timeout while the sweep runs, counter 14
+     - Tick length at ``TICK`` 20 from the core reset over six boundaries, the end of a running tick after a ``TICK`` write of 0, eviction among four live ways at twelve age patterns from 0 to 255, eviction of the oldest live way and the lower way on a tie, a session live at an age of ``TIMEOUT`` and dead one tick later, a session idle for 515 ticks, headers at the timeout while the sweep runs, one bank swept during a header stream on the other, counter 14
      - second 3
    * - ``test=ahb``
      - STATUS during the sweep, reset values, stored bits, write-only keys, ERROR for bad sizes, misaligned and unmapped addresses with no effect, IDLE and BUSY, a back-to-back mix, a write to a counter, map writes each followed at once by a header that must see them, key, length, port, timeout, tick and enable writes under traffic, snapshots under traffic
@@ -58,7 +58,7 @@ All runs are listed in the design description, the workload first because its ac
      - Fourteen fabric resets of eight ``hclk`` cycles at random points of map and register transfers under traffic, a write then a read in the first cycles after each
      - first 2
    * - ``test=reset_xfer``
-     - Fabric reset at each ``hclk`` edge from one before the address phase to 15 after it, on a map write, a map read and a key write. Core reset at each ``clk`` edge from 0 to 31 after the address phase, on the same three.
+     - Fabric reset at each ``hclk`` edge from one before the address phase to 15 after it, on a map write, a map read and a key write. Core reset at each ``clk`` edge from 0 to 31 after the address phase, on the same three, and from 0 to 47 after the first of two back-to-back register writes. Register writes, each followed by a ``STATUS`` read, across the end of the start-up sweep at 16 phases.
      - first 1
    * - ``test=both_resets``
      - Start from a random state (``+verilator+rand+reset+2``), then both resets together in mid-traffic with a transfer open
@@ -94,12 +94,12 @@ The first runs on the RTL failed at every ``STATUS`` read, and ``test=ahb`` also
      - 1,001 verdicts
    * - ``test=collide``
      - pass
-     - 0.16
-     - 1,785 verdicts
+     - 0.21
+     - 3,325 verdicts
    * - ``test=ageing``
      - pass
-     - 1.11
-     - 1,093 verdicts
+     - 2.35
+     - 6,122 verdicts, the predicted tick boundary 1 cycle from the one found
    * - ``test=ahb``
      - pass
      - 0.25
@@ -114,7 +114,7 @@ The first runs on the RTL failed at every ``STATUS`` read, and ``test=ahb`` also
      -
    * - ``test=reset_xfer``
      - pass
-     - 2.57
+     - 1.81
      -
    * - ``test=both_resets``
      - pass
@@ -125,18 +125,78 @@ The first runs on the RTL failed at every ``STATUS`` read, and ``test=ahb`` also
      - 0.17
      -
 
-The eleven runs take about 6 s together. The sign-off bench check, which also builds the bench, took 39 s. The workload prints ``FIGURE headers_per_kcycle 500`` and ``FIGURE latency_cycles 9``. At the end of the workload 2,036 of 2,048 sessions are valid and 24% of them are unbound.
+The eleven runs take about 6.4 s together, and the times of single runs vary by up to half a second with the load on the machine. The sign-off bench check, which also builds the bench, took between 39 s and 78 s for the same reason. The workload prints ``FIGURE headers_per_kcycle 500`` and ``FIGURE latency_cycles 9``. At the end of the workload 2,036 of 2,048 sessions are valid and 24% of them are unbound.
+
+Mutation check
+--------------
+
+The sign-off mutation check draws 30 mutants over all modules and 20 more in control logic. Its first run on this bench caught 25 of 30, one short of the 26 needed. Each survivor marked a place the bench did not look, and we added the checks below for them.
+
+- Destination port in the tuple hash. Every run used service port 443, whose bit 8 is 1, so bit 8 of the destination port stuck at 1 in the tuple hash changed nothing. Plain traffic under another port does not show it either. All tracked headers carry the same port, so the stuck bit moves every tuple tag by the same amount, and matches stay matches. The collide run now sends one flow under a service port and again under the port with one bit flipped, for each of the 16 bits around 8443 (0x20FB). The second header must be MIGRATED, because its tuple is not the bound one. The exception is bits 10 to 13, which the tuple hash leaves out of both set and tag, so there the flow hits. The run then sends 1,500 mixed headers under 8443, checked verdict by verdict.
+- Tick length. The ageing run used to find the tick by calibration, which adapts to a wrong tick length. It now writes ``TICK`` 20 early in tick 0 and checks six boundaries at multiples of 5,376 cycles from the core reset. With ``TIMEOUT`` at 2, two sessions are made in the middle of tick k. The first must hit 48 cycles before tick k + 3 starts (age 2), and the second must be new 48 cycles after it (age 3). The run then writes ``TICK`` 0 when a tick has lasted 288 cycles, so that tick must end at its next 256-cycle step, 512 cycles after it began. The calibration that follows must find that boundary within 8 cycles.
+- Victim choice. The eviction tests used ages one tick apart and below 8, so a wrong bit 3 in the compare of way 1 survived. The ageing run now fills twelve sets with four live sessions each (``TIMEOUT`` 255), made in way order and then refreshed so that their ages are those of the table when a new flow arrives. The new flow must be NEW_EVICT in the way given. Ties and one-tick gaps at 255 make any of bits 0 to 7 of the winner's age, read as 0, change the victim. The patterns at 0 and 1 do the same for a loser's bit read as 1, except bit 0 of a way above the winner.
+- One-bank streams. The control draw has a mutant that marks bank 0 as read by every header. The earlier ageing run caught it through a chance mismatch in its random traffic, and after the changes above it no longer did. The ageing run now makes 16 sessions in one bank and then sends headers that all read the other bank, back to back, until the sessions have been dead for two passes of their bank. Counter 14 must then count every one of them. It does this for both banks. The mutant fails it with counter 14 at 991 where 839 is expected.
+- Core reset behind a pair of writes, and writes across the end of the start-up sweep. These were written for the bridge mutant below and did not catch it. They still check two interface rules that no run covered. A core reset that lands while a second write waits behind the first leaves both registers at their reset values, and a write that ends with ERROR around the end of the sweep has no effect.
+
+.. list-table:: Age patterns of the victim check
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ages of ways 0 to 3 (ticks)
+     - Victim
+     - Purpose
+   * - 27 18 9 0, and its rotations
+     - oldest, in each way in turn
+     - Gaps of 9 ticks
+   * - 255 255 254 253
+     - 0
+     - Tie with a higher way
+   * - 253 255 255 254
+     - 1
+     - Tie with a higher way
+   * - 254 253 255 255
+     - 2
+     - Tie with a higher way
+   * - 252 253 254 255
+     - 3
+     - One tick over a lower way
+   * - 0 0 0 0
+     - 0
+     - Tie of all four
+   * - 0 1 0 0, 0 0 1 1, 0 0 0 1
+     - 1, 2, 3
+     - Winners one tick above the rest
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bench
+     - All (26 of 30 needed)
+     - Control (14 of 20 needed)
+   * - Before these checks
+     - 25
+     - 19
+   * - With them
+     - 28
+     - 19
+
+With the new checks the destination port (collide), the tick counter (ageing), the victim compare (ageing) and the bank mutant (ageing) are caught. Three mutants survive:
+
+- Bit 16 of the counter 11 snapshot stuck at 0. It shows only after 65,536 NO_BACKEND verdicts, about 131,000 cycles at the full header rate before a snapshot. No run has that many, and we did not add one for a single snapshot bit.
+- The bridge's request raised while the fabric side sees ``core_ready`` low. The term matters only when a request waits while the core is in reset or sweeping. In every case we built (the pair above at 48 offsets, writes across the end of the sweep at 16 phases, the earlier core resets during transfers) the transfer ended with ERROR and nothing landed. We expect that the request it raises reaches the core only while the core is held in reset, which the 16 ns minimum reset length ensures, so a test would need a reset shorter than the interface allows. This is inferred from the ports alone.
+- The load enable of the verdict's setting field stuck at 1 (control draw). It loads the field in cycles with no header, and no verdict in any run differed. A difference while ``vrd_valid`` is low would not break the interface, which defines ``vrd_data`` only while ``vrd_valid`` is high.
 
 Not covered
 -----------
 
 - Two live ways with one tag in a set, which would test the priority of the way on its known tuple. Such a pair only arises when ``TIMEOUT`` is raised before the sweep marks a dead way, and the sweep's position is not visible at the ports.
-- The first tick after a ``TICK`` write. The ageing run writes ``TICK`` right after the start-up sweep and finds the boundary by calibration, so it does not check when the new length takes effect.
+- Counter snapshots above bit 15. No run counts 65,536 events of one kind.
 - Scan, and the netlist runs, which sign-off makes from the same bench.
 
 Questions on the specification
 ------------------------------
 
 - The verdict's ``server_id`` is the decoded 16-bit value whenever the ID can be decoded, also when it is 512 or above and the index comes from the hash. The interface note reads so, and the block agrees.
-- When a ``TICK`` write takes effect is now stated in the specification (Gannett-CFT plan, Session and tuple rules). The bench does not yet check it.
+- When a ``TICK`` write takes effect is stated in the specification (Gannett-CFT plan, Session and tuple rules). The ageing run checks both cases, a tick shorter than the new length and one that has already lasted longer.
 - A write that a fabric reset cuts in its address phase cannot have reached the core, but the bench also accepts the new value there, as it does for every cut write.
