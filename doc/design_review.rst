@@ -39,7 +39,7 @@ First review
      - Synchronizers behind a locally reset gate, and raw resets reaching the flops through ``test_mode``, fail the crossing check.
      - medium
      - Synchronizers have no reset. The reset crossing entry holds in ``func`` only, and ``shift`` has its own entry with its reason. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
-     - Sign-off crossings and constrained checks in both modes, first full run
+     - Sign-off crossings and constrained checks, both modes, passed in the full sign-off run (runs table, ``signoff-2``)
    * - 6
      - At full load each tuple set draws about Poisson(4) bindings, 57% of sets are full and about 20% of sessions stay unbound. A same-set migration into a full set could find no way.
      - medium
@@ -54,17 +54,17 @@ First review
      - The planned macro orientations left every pin edge facing west, so each macro needed its own channel and the row no longer fitted the die.
      - medium
      - North pairs R180 then MX, south pairs MY then R0, so both pin edges of a pair face one channel.
-     - Floorplan check of the placed design (``make check-floorplan``)
+     - Floorplan check of the placed design (``make check-floorplan``, in CI), run record Floorplan
    * - 9
      - ``FEISTEL_UNROLL`` moves only about 1,000 cells, and the plan compared a synthesized count with a placed one.
      - medium
      - The placed count is estimated from the synthesized count plus what the flow adds. The parameter takes the nearer value, and the planned size is corrected if the design is still off.
-     - First synthesis and placement record in runs/
+     - Run record Sizing: cell counts by unit at both values, ``FEISTEL_UNROLL`` set to 2 and the plan corrected to 30,000 cells
    * - 10
      - The early SRAM clock was sized at SS only. At FF the lead shrinks to about 18 ps against the macros' 50 ps of input hold.
      - medium
      - The lead is aimed at 40 ps at SS, and each register-driven SRAM input is budgeted a hold buffer.
-     - Fast-corner hold at the SRAM pins in sign-off, first full run
+     - Sign-off slack at FF (hold) in the full sign-off run, and the clock report's SRAM leads at SS and FF (run record Clock tree)
 
 Second review
 -------------

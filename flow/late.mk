@@ -126,7 +126,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in clock-report own-checks scan-sim xprop-sim; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
