@@ -8,23 +8,31 @@ clocks are ideal, so these figures are estimates. Area is standard-cell area
 without taps, and cells leave out taps and macros, as sign-off counts them. DRC is
 counted once the design is routed.
 
-=============  ================  =========  ========  =========  ========  =====  =========  ======  =======  ======================
-Run            Stage reached     WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area um2   Cells   Commit   Record
-=============  ================  =========  ========  =========  ========  =====  =========  ======  =======  ======================
-size-4         synthesis         +2         0         n/a        n/a       n/a    3,432      21,200  af64cd6  Sizing
-size-2         detailed place    +77.3      0         +10.7      0.099     n/a    4,256      24,491  af64cd6  Sizing
-place-bare     detailed place    -25.1      -53.4     +11.2      0.100     n/a    4,179      23,899  af64cd6  Placed timing
-place-1        detailed place    +145.4     0         +11.2      0.100     n/a    4,207      23,896  af64cd6  Placed timing
-ci-faults      stopped as meant  n/a        n/a       n/a        n/a       n/a    n/a        n/a     26566dc  CI faults
-cts-1         GDS and views     +79.2      0         +28.7      13        0      4,715      30,267  2484530  Clock tree
-cts-2         GDS and views     +34.7      0         +21.5      13        0      4,598      29,043  2484530  Clock tree
-cts-3         GDS and views     +80.0      0         +18.5      13        0      4,602      28,938  2484530  Clock tree
-cts-4         GDS and views     +97.3      0         +25.6      7         82     4,599      28,733  2484530  Routing and hand-off
-eco-8         GDS               +97.3      0         +26.5      7         n/a    4,665      29,630  2484530  Routing and hand-off
-hb-all        GDS and views     +101.5     0         +31.8      7         0      4,642      29,964  2484530  Routing and hand-off
-=============  ================  =========  ========  =========  ========  =====  =========  ======  =======  ======================
+==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
+Run         Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area um2  Cells   Commit   Record
+==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
+size-4      synthesis         +2        0         n/a        n/a       n/a  3,432     21,200  af64cd6  Sizing
+size-2      detailed place    +77.3     0         +10.7      0.099     n/a  4,256     24,491  af64cd6  Sizing
+place-bare  detailed place    -25.1     -53.4     +11.2      0.100     n/a  4,179     23,899  af64cd6  Placed timing
+place-1     detailed place    +145.4    0         +11.2      0.100     n/a  4,207     23,896  af64cd6  Placed timing
+ci-faults   stopped as meant  n/a       n/a       n/a        n/a       n/a  n/a       n/a     26566dc  CI faults
+cts-1       GDS and views     +79.2     0         +28.7      13        0    4,715     30,267  2484530  Clock tree
+cts-2       GDS and views     +34.7     0         +21.5      13        0    4,598     29,043  2484530  Clock tree
+cts-3       GDS and views     +80.0     0         +18.5      13        0    4,602     28,938  2484530  Clock tree
+cts-4       GDS and views     +97.3     0         +25.6      7         82   4,599     28,733  2484530  Routing and hand-off
+eco-8       GDS               +97.3     0         +26.5      7         n/a  4,665     29,630  2484530  Routing and hand-off
+hb-all      GDS and views     +101.5    0         +31.8      7         0    4,642     29,964  2484530  Routing and hand-off
+signoff-1   whole sign-off    +83.2     0         +10.6      n/a       0    4,673     30,469  d10819a  Sign-off
+signoff-2   sign-off, layout  +99.5     0         +9.1       2         0    4,694     30,828  7a3ea1e  Sign-off
+signoff-3   SIGNOFF PASS      +99.5     0         +9.1       2         0    4,694     30,828  8a7faf0  Sign-off
+==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
 ``size-2`` is the flow with ``FEISTEL_UNROLL`` set to 2 for synthesis only.
 ``place-bare`` is ``place-1`` without setup repair at detailed placement.
-``place-1`` is the run of record, and the floorplan record derives its die.
+``place-1`` is the placement run of record, and the floorplan record derives its die.
+
+From ``cts-1`` on, WNS is setup at SS and Hold the worst hold slack at FF, both
+on extracted parasitics. ``signoff-1`` to ``signoff-3`` are the sign-off
+command's own figures. ``signoff-2`` ran the layout, timing, decks and logic groups
+only. ``signoff-3`` is ``make signoff`` from a clean build, the run of record.

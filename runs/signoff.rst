@@ -1,0 +1,51 @@
+Sign-off
+========
+
+Three whole or partial runs of the sign-off command took the block from its first routed layout to SIGNOFF PASS.
+
+signoff-1
+---------
+
+The first whole run, at commit d10819a, passed 27 checks. Two failed::
+
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+    ERROR record       runs/signoff.csv has no row for cft
+
+The survivors showed where the bench did not look: the destination port's bit 8 inside the tuple hash (all QUIC traffic used port 443), a bit of the tick prescaler (the ageing run calibrated the tick instead of predicting it), and the age compare of the victim choice (no set held live sessions of ages far enough apart). The bench gained a check for each, written from the specification (see Function checks and the verification note), and then caught 28 of 30 and 19 of 20 in control logic. Figures: setup +83.2 ps at SS, hold +10.6 ps at FF, IR drop 1.78%, 30,469 placed cells.
+
+The project's clock report on the same layout found the hclk flops at 64 ps, far ahead of the 280 to 320 ps window of the port flops. The AHB port flops are port flops too, so the clock tree now puts eleven delay buffers ahead of the hclk root (mean 313.0 ps at SS) and the report judges them in the window.
+
+signoff-2
+---------
+
+The layout, timing, decks and logic groups on the new layout, at commit 7a3ea1e, all passed, with setup +99.5 ps at SS and hold +9.1 ps at FF.
+
+signoff-3
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 8a7faf0 rebuilt the block from a clean build folder to GDS and views, ran the whole sign-off and the own checks::
+
+    SIGNOFF PASS cft: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    CLOCK PASS SS
+    CLOCK PASS FF
+    PASS  utilization  51.8 % of a 24306 um2 core (3451 um2 cells, 9129 um2 macros)
+    PASS  slvt         1.3 % of 30828 cells are SLVT, at most 32.0 %
+    PASS  hold_buffers 6074 hold buffers, 390.1 um2, 8.31 % of 4694 um2 cell area, under 10.0 %
+    PASS  cell_count   30828 placed cells, 24000 to 36000 allowed
+    SCAN 0 of 16 chains failed
+    XPROP 799 core and 377 fabric samples, 0 unknown
+
+=========================  ===========  ===========
+Figure                     signoff-1    signoff-3
+=========================  ===========  ===========
+Setup slack, SS (ps)       +83.2        +99.5
+Hold slack, FF (ps)        +10.6        +9.1
+IR drop (%)                1.78         1.95
+Power, TT workload (mW)    116.6        116.7
+Placed cells               30,469       30,828
+Mutants caught (of 30)     25           28
+hclk mean arrival (ps)     64.3         313.0
+=========================  ===========  ===========
+
+Not checked by this run: the ``faults`` check has no planted fault of the project's own, and ``rebuilt`` has no committed view to compare. The hold margin of 9.1 ps at FF and every figure at the SRAM pins rest on the macros' typical-only view, so they are estimates.
