@@ -105,7 +105,10 @@ foreach inst [$block getInsts] {
         continue
     }
     dict set slots $bank $slot [list $name [$box xMin]]
-    set in_row [expr {$bank == 0 ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+    # The floorplan moves each macro by less than one M4 pitch (48 nm) to put its
+    # pins on tracks, so flush means within that distance of the core edge.
+    set gap [expr {$bank == 0 ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+    set in_row [expr {$gap >= 0 && $gap < round(0.048 * $dbu)}]
     set orient [$inst getOrient]
     if {$slot == 8 && !$in_row} {
         verdict [expr {$orient eq "R0"}] macro "$name stands in the band, $orient, pins toward the logic"
