@@ -32,14 +32,14 @@ endef
 # The reference is the RTL without scan_out, the candidate the last placed netlist
 # with scan_out turned into a wire; scan_en is held low. The checker refuses a path
 # through a link, so it runs in the real folder with its inputs one folder below.
-define run-eqcheck
+define run-equivalence
 	@rm -rf $(1) && mkdir -p $(1)/in
-	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
 	    -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	    || { tail -20 $(1)/ref.log; exit 1; }
 	python3 scripts/drop_output_port.py scan_out $(2) $(1)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
-	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(EQCHECK_LIBS))|' \
+	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(EQUIVALENCE_LIBS))|' \
 	    -e 's|@THREADS@|$(EQCHECK_THREADS)|' $(EQCHECK_JOB) > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; exit $$status
