@@ -9,9 +9,9 @@ PLACED_DEF := $(BUILD)/dplace.def
 
 include tools/tools.mk
 
-EQCHECK_LIBS = $(shell tclsh scripts/library_list.tcl SS)
+EQUIVALENCE_LIBS = $(shell tclsh scripts/library_list.tcl SS)
 
-.PHONY: all ci synth floorplan pdn scan_swap place stitch dplace ci-flow eqcheck early \
+.PHONY: all ci synth floorplan pdn scan_swap place stitch dplace ci-flow equivalence early \
     check-floorplan check-floorplan-bad picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -70,8 +70,8 @@ dplace: $(BUILD)/dplace.odb
 ci-flow: dplace check-floorplan
 
 # CHECKS
-eqcheck: $(BUILD)/dplace.odb
-	$(call run-eqcheck,$(BUILD)/eqcheck,$(BUILD)/dplace.v)
+equivalence: $(BUILD)/dplace.odb
+	$(call run-equivalence,$(BUILD)/equivalence,$(BUILD)/dplace.v)
 
 early: $(BUILD)/dplace.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)

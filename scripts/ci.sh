@@ -29,7 +29,7 @@ step function signoff run signoff/cft.toml --only lock,design,bench,coverage,mut
 step flow make ci-flow
 step floorplan-check make check-floorplan
 step floorplan-check-bad make check-floorplan-bad
-step equivalence make eqcheck
+step equivalence make equivalence
 step early make early
 
 [ -z "$failures" ] || echo "failed steps:$failures"
