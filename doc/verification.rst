@@ -180,10 +180,12 @@ The sign-off mutation check draws 30 mutants over all modules and 20 more in con
    * - With them
      - 28
      - 19
+   * - With the long count
+     - 29
+     - 19
 
-With the new checks the destination port (collide), the tick counter (ageing), the victim compare (ageing) and the bank mutant (ageing) are caught. Three mutants survive:
+With the new checks the destination port (collide), the tick counter (ageing), the victim compare (ageing) and the bank mutant (ageing) are caught. Bit 16 of the counter 11 snapshot stuck at 0 survived too, until ``test=backpressure`` gained a long count: with every map entry invalid it sends 65,600 new flows, all NO_BACKEND, and then checks every counter. That adds about 1.2 s. Two mutants survive:
 
-- Bit 16 of the counter 11 snapshot stuck at 0. It shows only after 65,536 NO_BACKEND verdicts, about 131,000 cycles at the full header rate before a snapshot. No run has that many, and we did not add one for a single snapshot bit.
 - The bridge's request raised while the fabric side sees ``core_ready`` low. The term matters only when a request waits while the core is in reset or sweeping. In every case we built (the pair above at 48 offsets, writes across the end of the sweep at 16 phases, the earlier core resets during transfers) the transfer ended with ERROR and nothing landed. We expect that the request it raises reaches the core only while the core is held in reset, which the 16 ns minimum reset length ensures, so a test would need a reset shorter than the interface allows. This is inferred from the ports alone.
 - The load enable of the verdict's setting field stuck at 1 (control draw). It loads the field in cycles with no header, and no verdict in any run differed. A difference while ``vrd_valid`` is low would not break the interface, which defines ``vrd_data`` only while ``vrd_valid`` is high.
 
@@ -191,7 +193,7 @@ Not covered
 -----------
 
 - Two live ways with one tag in a set, which would test the priority of the way on its known tuple. Such a pair only arises when ``TIMEOUT`` is raised before the sweep marks a dead way, and the sweep's position is not visible at the ports.
-- Counter snapshots above bit 15. No run counts 65,536 events of one kind.
+- Counter snapshots above bit 15, except counter 11, which the long count carries past bit 16.
 - Scan, and the netlist runs, which sign-off makes from the same bench.
 
 Questions on the specification

@@ -182,6 +182,31 @@
     wait_idle();
     check_model();
     check_counters("backpressure");
+
+    // LONG COUNT
+    // With every map entry invalid, each new flow ends NO_BACKEND, and 65,600 of
+    // them carry counter 11 past its bit 16.
+    begin
+      bit [11:0] addrs [$];
+      bit [31:0] datas [$];
+      for (int i = 0; i < 512; i++) begin
+        map_image[i] = 0;
+        addrs.push_back(ADDR_MAP + 12'(4 * i));
+        datas.push_back(0);
+        if (addrs.size() == 32) begin
+          reg_write_burst(addrs, datas);
+          addrs.delete();
+          datas.delete();
+        end
+      end
+    end
+    for (int k = 0; k < 65600; k++) begin
+      send(make_flow(KIND_SERVER));
+      wait_source(40);
+    end
+    wait_idle();
+    check_model();
+    check_counters("backpressure after the long count");
     print_summary("backpressure");
   endtask
 
