@@ -335,12 +335,14 @@ The first synthesis counted 21,200 cells at 4 and 21,588 at 2, and the placed es
 Floorplan
 ---------
 
-The die is 1.5 times as tall as wide and sized for 52% utilization (synthesized cells and macros over the core). The macros stand in two rows flush with the north and south edges, bank 0 north and bank 1 south, west to east: tuple pairs, session pairs, backend. Each macro has all its pins on one long edge, with clock and control pins at its top end. In each pair both pin edges face a shared channel, north pairs R180 then MX and south pairs MY then R0. The band between the rows holds all logic. Header and payload-in pins are on the west edge between the rows (header in the middle third, payload above and below), payload-out at the same heights on the east edge, verdict in the middle third of the east edge, AHB and clock pins at the middle of the north edge and scan pins along the south edge. Signals use M1 to M7 and pins M4 to M7. The die size, row fit and keep-outs are derived in the run records from the first synthesis.
+The die is 1.5 times as tall as wide and sized for 52% utilization (synthesized cells and macros over the core). The macros stand in two rows flush with the north and south edges, bank 0 north and bank 1 south, west to east: tuple pairs, session pairs, backend. Each macro has all its pins on one long edge, with clock and control pins at its top end. In each pair both pin edges face a shared channel, north pairs R180 then MX and south pairs MY then R0. The band between the rows holds all logic. Header and payload-in pins are on the west edge between the rows (header in the middle third, payload above and below), payload-out at the same heights on the east edge, verdict in the middle third of the east edge, AHB and clock pins at the middle of the north edge and scan pins along the south edge. Signals use M1 to M7 and pins M4 to M7.
+
+The first synthesis gave 3,451 um2 of cells at ``FEISTEL_UNROLL`` = 2, against the 6,000 um2 the first estimate assumed, so the die is 128.952 x 193.860 um (core 126.792 x 191.700 um) instead of about 139 x 210 um. A full macro row needs 133.68 um, more than the core is wide, so the two backend macros stand at the east end of the band, one above the other, R0 with their pins toward the logic. Each macro is then moved by less than one M4 pitch (48 nm) so that its pins lie on tracks, since the placement grid left them half a track off. The derivation and keep-outs are in the run record Floorplan.
 
 Clock tree and power
 --------------------
 
-``clk`` enters at the north edge and fans out through a balanced tree with double-width, double-spaced wires on M5 to M7. The target is 300 ps of insertion at SS, every flop and SRAM clock pin within 350 ps and within 80 ps of each other, and the port and payload flops within 280 to 320 ps. SRAM clock pins hang on the register tree and are aimed 40 ps ahead of the mean flop arrival at SS. About 25 ps of that lead remains at FF against the macros' 50 ps of input hold, so each SRAM input driven straight from a register gets a hold buffer. ``hclk`` has its own small tree to the same targets.
+``clk`` enters at the north edge and fans out through a balanced tree with double-width, double-spaced wires on M5 to M7. The target is 300 ps of insertion at SS, every flop and SRAM clock pin within 350 ps and within 80 ps of each other, and the port and payload flops within 280 to 320 ps. SRAM clock pins hang on the register tree and are aimed 40 ps ahead of the mean flop arrival at SS. About 25 ps of that lead remains at FF against the macros' 50 ps of input hold, so each SRAM input driven straight from a register gets a hold buffer. ``hclk`` has its own small tree to the same targets. With 96 flops it is fast (about 64 ps), so delay buffers ahead of its root bring its flops into the 280 to 320 ps window like the other port flops.
 
 Rails are on M1 and M2, straps on M8 (horizontal) and M9 (vertical), with stacked vias and the macros' supply pins joined. Static IR drop must stay within 3% per rail with 3.0 mW per 256x64 macro and 2.0 mW per 256x32 macro added to the workload's activity at TT.
 
