@@ -25,6 +25,7 @@ hb-all      GDS and views     +101.5    0         +31.8      7         0    4,64
 signoff-1   whole sign-off    +83.2     0         +10.6      n/a       0    4,673     30,469  d10819a  Sign-off
 signoff-2   sign-off, layout  +99.5     0         +9.1       2         0    4,694     30,828  7a3ea1e  Sign-off
 signoff-3   SIGNOFF PASS      +99.5     0         +9.1       2         0    4,694     30,828  8a7faf0  Sign-off
+signoff-4   SIGNOFF PASS      +99.5     0         +9.1       2         0    4,694     30,828  16b5c2f  Sign-off
 ==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -35,4 +36,5 @@ The slack of ``size-4`` is synthesis's own estimate of the layout.
 From ``cts-1`` on, WNS is setup at SS and Hold the worst hold slack at FF, both
 on extracted parasitics. ``signoff-1`` to ``signoff-3`` are the sign-off
 command's own figures. ``signoff-2`` ran the layout, timing, decks and logic groups
-only. ``signoff-3`` is ``make signoff`` from a clean build, the run of record.
+only. ``signoff-3`` is ``make signoff`` from a clean build that recorded runs/signoff.csv, and ``signoff-4``
+repeats it with the longer bench and is the run of record.

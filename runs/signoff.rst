@@ -48,4 +48,15 @@ Mutants caught (of 30)     25           28
 hclk mean arrival (ps)     64.3         313.0
 =========================  ===========  ===========
 
-Not checked by this run: the ``faults`` check has no planted fault of the project's own, and ``rebuilt`` has no committed view to compare. The hold margin of 9.1 ps at FF and every figure at the SRAM pins rest on the macros' typical-only view, so they are estimates.
+signoff-4
+---------
+
+After the bench gained its long count of NO_BACKEND verdicts, ``make signoff`` at commit 16b5c2f rebuilt the block again from a clean build and compared its figures with the record::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The layout came out the same as in ``signoff-3``, and the mutation check caught 29 of 30 and 19 of 20. This is the run of record.
+
+Not checked by these runs: the ``faults`` check has no planted fault of the project's own, and ``rebuilt`` has no committed view to compare. The hold margin of 9.1 ps at FF and every figure at the SRAM pins rest on the macros' typical-only view, so they are estimates.

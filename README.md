@@ -8,7 +8,7 @@ The picture is the routed design of the sign-off run of record (see below).
 
 ## Targets and results
 
-Figures come from the run of record: `make signoff` at commit 8a7faf0, which rebuilt the block from a clean build folder to GDS, ran `signoff run signoff/cft.toml` (SIGNOFF PASS, recorded in runs/signoff.csv) and the project's own checks. The clock report and own checks are the project's scripts in scripts/. The SRAM views have a typical corner only, so every figure that rests on them is an estimate.
+Figures come from the run of record: `make signoff` at commit 16b5c2f, which rebuilt the block from a clean build folder to GDS, ran `signoff run signoff/cft.toml` (SIGNOFF PASS, its figures within 2% of runs/signoff.csv, recorded at 8a7faf0) and the project's own checks. The clock report and own checks are the project's scripts in scripts/. The SRAM views have a typical corner only, so every figure that rests on them is an estimate.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -30,12 +30,12 @@ The placed size is about 30,000 cells, not the 48,000 of the first estimate. The
 
 ## Status
 
-The block signs off. The run of record gave SIGNOFF PASS with 28 checks passed and 6 not applicable (frozen, antenna, rebuilt, levels, faults, and record, which a recording run writes instead of comparing), and every own check passed: the clock report at SS and FF, utilization, Vt mix, hold buffers and cell count, the scan shift simulation through all 16 chains, and the four-state reset simulation. signoff/pending lists no failing check.
+The block signs off. The run of record gave SIGNOFF PASS with 29 checks passed and 5 not applicable (frozen, antenna, rebuilt, levels, faults), and every own check passed: the clock report at SS and FF, utilization, Vt mix, hold buffers and cell count, the scan shift simulation through all 16 chains, and the four-state reset simulation. signoff/pending lists no failing check.
 
 What is still open or weak, in short:
 
 - The size limit locked for the block reads 96,000 cells, twice the planned 48,000, and the design came out at about 30,000. The row `limits-cells` in signoff/pending records this.
-- Three mutants survive the bench (counter 11's snapshot bit 16, the bridge's request guard on `core_ready`, and the load enable of the verdict's setting field), within the bars. doc/verification.rst says what a test for each would take.
+- Two mutants survive the bench (the bridge's request guard on `core_ready`, and the load enable of the verdict's setting field), within the bars (29 of 30 and 19 of 20 caught). doc/verification.rst says why no test at the ports shows them.
 - Hold at FF has 9.1 ps of slack, and the SRAM clock leads at FF are 15 to 42 ps, all on the macros' typical-only view, so they are estimates.
 - The functional limits that the specification states stand: IPv6 connection IDs that end beyond frame byte 75 get TRUNCATED, a false 27-bit tag hit is taken as a migration, and the age sweep of a bank stops while every header reads that bank.
 
