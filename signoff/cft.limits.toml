@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000                      # twice the planned 48,000 placed cells
+cells = 60000                      # twice the planned 30,000 placed cells
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
@@ -111,3 +111,10 @@ min = 530
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 11
+
+# OUTLINE, FIXED AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"            # 128.952 x 193.860 um, 1.5 tall to wide, 52% starting utilization
+min = 24990
+max = 25000
