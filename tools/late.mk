@@ -22,10 +22,11 @@ define run-view
 endef
 
 # OWN CHECKS
-# $(1) corner, $(2) report, $(3) further settings; the status is the script's.
+# $(1) corner, $(2) report, $(3) further settings, $(4) mode (func when left
+# out), which also picks the constraints; the status is the script's.
 define run-clock-report
-	CLOCK_CORNER=$(1) CLOCK_DEF=$(FINAL)/$(DESIGN).def CLOCK_SPEF=$(FINAL)/$(DESIGN).spef \
-	CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(2) $(3) \
+	CLOCK_CORNER=$(1) CLOCK_MODE=$(or $(4),func) CLOCK_DEF=$(FINAL)/$(DESIGN).def CLOCK_SPEF=$(FINAL)/$(DESIGN).spef \
+	CLOCK_SDC=$(if $(filter shift,$(4)),$(SHIFT_SDC),$(FUNC_SDC)) CLOCK_REPORT=$(2) $(3) \
 	$(LAYPNR) -exit -no_splash -threads $(LATE_THREADS) -log $(basename $(2)).log scripts/clock_report.tcl > /dev/null 2>&1
 endef
 
