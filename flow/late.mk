@@ -10,7 +10,7 @@ LATE_INPUTS := $(FLOW_COMMON) flow/scenes.tcl $(CONSTRAINTS) tools/late.mk
 include tools/late.mk
 
 .PHONY: cts groute route eco final gds views clock-report own-checks scan-sim xprop-sim picture-routed \
-    own-script-tests clock-report-bad own-checks-bad scan-sim-bad xprop-sim-bad signoff
+    own-script-tests clock-report-bad clock-report-miss own-checks-bad scan-sim-bad xprop-sim-bad signoff
 
 $(eval $(call stamp,cts,$(BUILD)/dplace.odb flow/cts.tcl $(LATE_INPUTS)))
 $(eval $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl $(LATE_INPUTS)))
@@ -63,11 +63,18 @@ $(FINAL)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).def $(VIEW_SDC) flow/views.tcl
 views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib) $(FINAL)/$(DESIGN).gds
 
 # OWN SIGN-OFF SCRIPTS
+# The clock report runs in func at every corner, and in shift at FF for its
+# hold part. A run counts only if its report ends in CLOCK PASS.
+CLOCK_REPORTS := $(foreach run,SS TT FF FF_shift,$(FINAL)/clock_$(run).rpt)
 clock-report: $(FINAL)/$(DESIGN).def
+	@rm -f $(CLOCK_REPORTS)
 	@status=0; \
-	for corner in SS FF; do \
-	    $(call run-clock-report,$$corner,$(FINAL)/clock_$$corner.rpt) || status=1; \
-	    cat $(FINAL)/clock_$$corner.rpt; \
+	$(call run-clock-report,SS,$(FINAL)/clock_SS.rpt) || status=1; \
+	$(call run-clock-report,TT,$(FINAL)/clock_TT.rpt) || status=1; \
+	$(call run-clock-report,FF,$(FINAL)/clock_FF.rpt) || status=1; \
+	$(call run-clock-report,FF,$(FINAL)/clock_FF_shift.rpt,,shift) || status=1; \
+	for report in $(CLOCK_REPORTS); do \
+	    cat $$report && tail -1 $$report | grep -q "^CLOCK PASS" || status=1; \
 	done; exit $$status
 
 own-checks: $(FINAL)/$(DESIGN).def
@@ -92,12 +99,29 @@ xprop-sim: $(RTL_FILES) scripts/xprop_sim.sv
 	@grep -h "^XPROP" $(XPROP_DIR)/sim.log
 
 # Each own script must fail on its case in tests/cases.
-own-script-tests: clock-report-bad own-checks-bad scan-sim-bad xprop-sim-bad
+own-script-tests: clock-report-bad clock-report-miss own-checks-bad scan-sim-bad xprop-sim-bad
 
 clock-report-bad: $(FINAL)/$(DESIGN).def
 	@if $(call run-clock-report,SS,$(FINAL)/clock_bad.rpt,CLOCK_LIMITS=tests/cases/clock_window_late.tcl); then \
 	    echo "the clock report passed a window that no flop meets"; exit 1; fi
 	@grep -h "^MISS" $(FINAL)/clock_bad.rpt
+
+# Clock pins cut off the tree, a line of the arrival report in a new form, and
+# hold paths that no class takes must each give their own MISS.
+clock-report-miss: $(FINAL)/$(DESIGN).def
+	@if $(call run-clock-report,SS,$(FINAL)/clock_unclocked.rpt,CLOCK_CASE=tests/cases/clock_pins_unclocked.tcl); then \
+	    echo "the clock report passed clock pins cut off the tree"; exit 1; fi
+	@if $(call run-clock-report,FF,$(FINAL)/clock_unclassed.rpt,CLOCK_CASE=tests/cases/clock_hold_unclassed.tcl); then \
+	    echo "the clock report passed hold paths that no class takes"; exit 1; fi
+	@cd $(FINAL) && \
+	grep "^MISS 1 flop clock pins .*u_passthru.west_q\[7\]" clock_unclocked.rpt && \
+	grep "^MISS 1 SRAM clock pins .*u_session.u_ram_s00.u_macro/clk" clock_unclocked.rpt && \
+	grep "^MISS 17 SRAM clock pins found, not 18" clock_unclocked.rpt && \
+	grep "^MISS 1 lines of the arrival report that do not parse" clock_unclocked.rpt && \
+	grep "^MISS 1 payload_in flops without a clk arrival" clock_unclocked.rpt && \
+	grep "^MISS hold paths .* cut off at 1000 endpoints" clock_unclassed.rpt && \
+	grep "^MISS 1 hold endpoints whose worst path lies in no class: u_passthru.east_q\[3\]" clock_unclassed.rpt && \
+	grep "^MISS .* path classes without an endpoint: .*payload_stage" clock_unclassed.rpt
 
 own-checks-bad:
 	@mkdir -p $(BUILD)
