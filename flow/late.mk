@@ -5,7 +5,7 @@ FINAL := $(BUILD)/final
 PYTHON_EXE ?= python3
 PLATFORM_DIR := $(shell tclsh scripts/layout_files.tcl platform)
 MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_256x32.v
-LATE_INPUTS := $(FLOW_COMMON) flow/scenes.tcl $(CONSTRAINTS) tools/late.mk
+LATE_INPUTS := $(FLOW_COMMON) flow/scenes.tcl flow/extract.tcl $(CONSTRAINTS) tools/late.mk
 
 include tools/late.mk
 
@@ -15,16 +15,27 @@ include tools/late.mk
 $(eval $(call stamp,cts,$(BUILD)/dplace.odb flow/cts.tcl $(LATE_INPUTS)))
 $(eval $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl $(LATE_INPUTS)))
 $(eval $(call stamp,eco,$(BUILD)/route.odb flow/eco.tcl $(LATE_INPUTS)))
-$(eval $(call stamp,final,$(BUILD)/eco.odb flow/final.tcl $(LATE_INPUTS)))
+$(eval $(call stamp,final,$(BUILD)/eco.odb flow/final.tcl flow/final_timing.tcl $(LATE_INPUTS)))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call run-late-layout,cts,flow/cts.tcl)
 $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(call run-late-layout,route,flow/route.tcl)
+	$(call run-extraction,$(BUILD)/route.def,$(BUILD)/route.spef)
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	$(call run-late-layout,eco,flow/eco.tcl)
 $(FINAL)/$(DESIGN).def: $(BUILD)/final.inputs
 	$(call run-late-layout,final,flow/final.tcl)
+	$(call run-extraction,$(FINAL)/$(DESIGN).def,$(FINAL)/$(DESIGN).spef)
+	$(call run-late-layout,final_timing,flow/final_timing.tcl)
+
+# PARASITICS
+# Extracted from the DEF by OpenROAD, as sign-off extracts them (flow/extract.tcl).
+define run-extraction
+	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -exit -no_splash -threads $(LATE_THREADS) \
+	    -log $(basename $(2)).extract.log flow/extract.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(basename $(2)).extract.log; exit 1; }
+endef
 
 # The global route alone, to judge congestion and slack before the detailed route.
 groute: $(BUILD)/cts.odb
