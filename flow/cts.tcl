@@ -29,17 +29,19 @@ set macros_per_net 3
 set hold_margin 10
 set hold_buffer_percent 10
 
-# Midway between early and late clock arrival at each pin, in one scene
+# Midway between early and late clock arrival at each pin, in one scene. A pin
+# without an arrival of the clock stops the stage, since a tree aimed at a mean
+# that leaves it out would be wrong for it.
 proc clock_arrivals {clock scene pins} {
     set head "($clock ^) r "
     set found {}
     foreach pin $pins {
         with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
         set at [string first $head $text]
-        if {$at < 0} continue
-        if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-            dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "no $clock arrival at [get_full_name $pin] in $scene: [string trim $text]"
         }
+        dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
     }
     return $found
 }
@@ -52,8 +54,32 @@ proc mean_flop_arrival {clock} {
             lappend pins $pin
         }
     }
+    if {![llength $pins]} {
+        error "$clock reaches no flop"
+    }
     set arrivals [dict values [clock_arrivals $clock func_SS $pins]]
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Every register clock pin must be on one of the two trees.
+proc require_clocked_registers {} {
+    global macro_masters
+    set clocked {}
+    foreach clock {clk hclk} {
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            dict set clocked [get_full_name $pin] 1
+        }
+    }
+    set missing {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![dict exists $clocked [get_full_name $pin]]
+            && [get_property [$pin instance] ref_name] ni $macro_masters} {
+            lappend missing [get_full_name $pin]
+        }
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] register clock pins on neither clock: [lrange $missing 0 4]"
+    }
 }
 
 # SRAM CLOCK PINS
@@ -112,6 +138,7 @@ proc pad_root {port target limit} {
     return $mean
 }
 
+require_clocked_registers
 set mean [pad_root clk $tree_target 10]
 pad_root hclk $hclk_target 20
 
@@ -192,10 +219,7 @@ set taps {}
 foreach root [lsort -unique [dict values $sram_pins]] {
     set pins [tree_taps $root]
     set arrivals [clock_arrivals clk func_SS [lmap tap $pins { get_pins [lindex $tap 0] }]]
-    dict set taps $root [lmap tap $pins {
-        if {![dict exists $arrivals [lindex $tap 0]]} continue
-        list {*}$tap [dict get $arrivals [lindex $tap 0]]
-    }]
+    dict set taps $root [lmap tap $pins arrival [dict values $arrivals] { list {*}$tap $arrival }]
 }
 
 # A tap counts when its arrival leaves room for the first delay buffer and
