@@ -26,7 +26,9 @@ set wire_penalty 0.2                 ;# ps of cost per um from the tap to the dr
 set macros_per_net 3
 
 # HOLD SETTINGS
-set hold_margin 10
+# Global routing repairs hold again with its own margin, so this pass only
+# takes the bulk of the misses off the placement estimate.
+set hold_margin 5
 set hold_buffer_percent 10
 
 # Midway between early and late clock arrival at each pin, in one scene. A pin

@@ -16,7 +16,7 @@ dict for {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 global_route -guide_file $build_dir/route.guide \
-    -congestion_report_file $build_dir/global_route.congestion.rpt -verbose
+    -congestion_report_file $build_dir/global_route_first.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scene_slack global_route_first
 

@@ -12,7 +12,9 @@ set clock_rule_layers M5:M7
 set clock_estimate_layer M5
 
 # Hold repair may also use the kit's delay cells, which the placement stages bar.
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# HB1xp67 gives the least delay for its area, and the repair stacked it two or
+# three deep at most ports, so it is left out.
+set hold_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # LIBERTY
 # Setup is judged at SS and hold at SS and FF, each in both modes, so that the
