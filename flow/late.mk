@@ -9,7 +9,7 @@ LATE_INPUTS := $(FLOW_COMMON) flow/scenes.tcl flow/extract.tcl $(CONSTRAINTS) to
 
 include tools/late.mk
 
-.PHONY: cts groute route eco final gds views clock-report own-checks scan-sim xprop-sim picture-routed \
+.PHONY: cts groute route eco final gds views clock-report own-checks hold-report scan-sim xprop-sim picture-routed \
     own-script-tests clock-report-bad clock-report-miss own-checks-bad scan-sim-bad xprop-sim-bad signoff
 
 $(eval $(call stamp,cts,$(BUILD)/dplace.odb flow/cts.tcl $(LATE_INPUTS)))
@@ -94,6 +94,15 @@ own-checks: $(FINAL)/$(DESIGN).def
 	$(call run-own-checks,final,$(FINAL)/$(DESIGN).def,$(FINAL)/own_final.rpt) || status=1; \
 	cat $(FINAL)/own_floorplan.rpt $(FINAL)/own_final.rpt; exit $$status
 
+# Hold buffers by path class, at each stage that adds them
+hold-report: $(FINAL)/$(DESIGN).def
+	@for stage in $(BUILD)/cts $(BUILD)/global_route $(FINAL)/$(DESIGN); do \
+	    HOLD_DEF=$$stage.def HOLD_REPORT=$$stage.hold.rpt openroad -exit -no_splash \
+	        -log $$stage.hold.log scripts/hold_buffers.tcl > /dev/null 2>&1 \
+	        || { tail -5 $$stage.hold.log; exit 1; }; \
+	    cat $$stage.hold.rpt; \
+	done
+
 SCAN_DIR := $(FINAL)/scan_sim
 scan-sim: $(FINAL)/$(DESIGN).def
 	$(PYTHON_EXE) scripts/scan_sim.py --netlist $(FINAL)/$(DESIGN).v --top $(DESIGN) \
@@ -162,7 +171,7 @@ signoff:
 	$(MAKE) gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in clock-report own-checks scan-sim xprop-sim; do \
+	for check in clock-report own-checks hold-report scan-sim xprop-sim; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
