@@ -102,3 +102,4 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/late.mk
+include flow/handoff.mk

@@ -1,0 +1,1 @@
+/^    pin("hreadyout") {$/,/direction/s/direction : output;/direction : input;/
