@@ -94,9 +94,8 @@ check-floorplan-bad: $(BUILD)/dplace.odb
 
 # PICTURE
 picture: $(BUILD)/dplace.odb
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/layout.png PICTURE_WIDTH=480 \
+	PICTURE_VIEW=routed PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/layout.png PICTURE_WIDTH=480 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	mkdir -p doc && cp $(BUILD)/layout.png doc/layout.png
 
 clean:
 	rm -rf $(BUILD)

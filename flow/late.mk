@@ -175,8 +175,12 @@ signoff:
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
-# PICTURE OF THE ROUTED DESIGN
+# PICTURES OF THE ROUTED DESIGN
+# The plan (doc/layout.png) shows macros, cells, pins and the clock tree; the
+# routed view (runs/layout_routed.png) adds the signal wiring.
 picture-routed: $(FINAL)/$(DESIGN).def
-	PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_PNG=$(FINAL)/layout.png PICTURE_WIDTH=480 \
+	PICTURE_VIEW=plan PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_PNG=$(FINAL)/layout.png PICTURE_WIDTH=600 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FINAL)/picture.log 2>&1
-	cp $(FINAL)/layout.png doc/layout.png
+	magick $(FINAL)/layout.png.pins.png $(FINAL)/layout.png.clock.png -compose lighten -composite doc/layout.png
+	PICTURE_VIEW=routed PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_PNG=runs/layout_routed.png PICTURE_WIDTH=600 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FINAL)/picture_routed.log 2>&1
