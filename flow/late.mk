@@ -119,7 +119,7 @@ xprop-sim: $(RTL_FILES) scripts/xprop_sim.sv
 	@grep -h "^XPROP" $(XPROP_DIR)/sim.log
 
 # Each own script must fail on its case in tests/cases.
-own-script-tests: clock-report-bad clock-report-miss own-checks-bad scan-sim-bad xprop-sim-bad
+own-script-tests: clock-report-bad clock-report-miss own-checks-bad scan-sim-bad xprop-sim-bad read-back-bad
 
 clock-report-bad: $(FINAL)/$(DESIGN).def
 	@if $(call run-clock-report,SS,$(FINAL)/clock_bad.rpt,CLOCK_LIMITS=tests/cases/clock_window_late.tcl); then \
