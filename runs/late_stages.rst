@@ -107,8 +107,11 @@ the macros or the via arrays split.
 Not checked
 -----------
 
-* These runs used a floorplan with the macros moved onto the tracks. With the
-  committed floorplan the flow stops at the detailed route.
+* These runs used a floorplan with the macros moved onto the tracks, kept
+  outside the repository. Commit b2c433d moved that alignment into
+  flow/floorplan.tcl, which since shifts each macro by less than one pitch until
+  its clock pin is on an M4 track. The first run in the table routed from the
+  committed floorplan is ``signoff-1``, at commit d10819a (Sign-off).
 * The full sign-off run, and the checks of function, logic, power and IR, were
   not run on these layouts. The deck ran on 52 of the 260 windows of the die.
 * The stamps of make were bypassed for the early stages (make ``-o``), which ran
