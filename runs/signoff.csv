@@ -1,17 +1,17 @@
 name,figure,value
 cft,bench_headers_per_kcycle,500
 cft,bench_latency_cycles,9
-cft,cell_area_um2,4693.77
+cft,cell_area_um2,4591.8
 cft,core_area_um2,24306
 cft,die_area_um2,24998.6
 cft,excepted_endpoints,14962
 cft,exceptions,9
-cft,hold_slack_ns,0.009143
+cft,hold_slack_ns,0.0048
 cft,max_delays_ns,12.943
 cft,period_ns,0.943
-cft,power_mw,116.715
-cft,setup_slack_ns,0.099537
+cft,power_mw,116.695
+cft,setup_slack_ns,0.103803
 cft,synth_cells,21382
 cft,throughput_mhps,530.223
 cft,timed_endpoints,39979
-cft,wire_length_um,348229
+cft,wire_length_um,346168
