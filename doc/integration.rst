@@ -8,9 +8,10 @@ fabric's AHB-Lite bus and the clocks arrive on the north edge and scan uses the
 south edge. What the ports carry is in the interface note (Gannett-CFT
 interface). These notes give what the chip needs beyond it.
 
-Unless a figure names another run, it comes from the run of record: ``make
-signoff`` at commit 16b5c2f, which built the views below and passed sign-off.
-Figures that rest on the SRAMs' typical-only view are estimates.
+Unless a figure names another run, it comes from the release run (Release 1.0,
+run ``signoff-5`` in the runs table), which built the views below from a clean
+build folder and passed sign-off. Figures that rest on the SRAMs' typical-only
+view are estimates.
 
 Hand-off views
 --------------
@@ -41,7 +42,7 @@ Hand-off views
      - The routed netlist without fillers and taps
    * - ``cft.spef``
      - Parasitics for flat timing
-     - The final stage's extraction. Every net with a load is annotated.
+     - OpenROAD's extraction of the final DEF with the platform's rules and via resistances, equal to sign-off's net for net. Every net with a load is annotated.
    * - ``cft_func.sdc``, ``cft_shift.sdc``
      - Constraints of each mode as timed
      - Written from the final session, with the clock reference pins resolved. They time the block exactly as the project's constraints do.
@@ -64,8 +65,8 @@ instance to time it as the block was signed off.
 
 We read every view back with ``make read-back`` (run record Hand-off views read
 back). All of it matches the routed design except the hold of a rising
-``hsel``, ``hready`` and ``htrans[1]`` and a few other AHB arcs, which the views
-state 4 to 15 ps stricter than sign-off's timer at SS. The views were written
+``hsel`` (14.3 ps at SS, 10.5 at TT, 8.5 at FF in the release run) and a few
+other AHB arcs, which the views state stricter than sign-off's timer. The views were written
 without the clock-crossing exceptions, so ``rst_n`` and ``scan_in[5]`` carry
 arcs that the block does not time in function mode. ``rst_n`` must be timed as
 asynchronous at the top and the scan inputs tied. There is no timing view of
@@ -75,8 +76,7 @@ shift mode. Scan timing at the top uses the netlist, the SPEF and
 Pins
 ----
 
-``make pin-table`` (commit a49aa29) gives the table below from the DEF of the
-run of record. Positions are in um from the die's lower-left corner, along the
+``make pin-table`` gives the table below from the DEF of the release run. Positions are in um from the die's lower-left corner, along the
 edge (y on the west and east edges, x on the north and south edges).
 
 =================  ====  =====  ======  =========================================================================
@@ -106,9 +106,9 @@ registers, which sign-off measures at every corner:
 =========  ==========  ===========
 Corner     ``clk``     ``hclk``
 =========  ==========  ===========
-SS         308.9 ps    315.0 ps
-TT         233.0 ps    236.2 ps
-FF         190.3 ps    191.8 ps
+SS         307.1 ps    314.8 ps
+TT         231.5 ps    235.9 ps
+FF         188.9 ps    191.6 ps
 =========  ==========  ===========
 
 A budget is the time that the chip may take outside the block, from that
@@ -131,27 +131,84 @@ asynchronous and reaches only its synchronizer, bounded at one core period from
 the pin.
 
 The registers at the ports are placed in the window of 280 to 320 ps at SS, the
-window in which the neighbours place their own edge registers. At FF the
-figures are given for the neighbours to match and are not judged. A report at TT
-will follow.
+corner at which the specification sets it and the neighbours place their own
+edge registers. At TT and FF the figures are given for the neighbours to match
+and are not judged. Arrivals are midway between early and late.
 
-==============  =======  ==================  ==================
-Edge group      Flops    SS (ps)             FF (ps)
-==============  =======  ==================  ==================
-Header in       530      304.9 to 310.3      186.5 to 190.8
-``hdr_ready``   1        308.3               188.8
-Payload in      576      303.7 to 309.8      183.3 to 193.1
-Payload out     576      304.1 to 309.9      183.3 to 193.1
-Verdict         97       306.0 to 309.2      187.0 to 190.6
-AHB in          49       312.3 to 313.4      189.8 to 190.9
-AHB out         36       312.7 to 313.2      190.2 to 190.8
-==============  =======  ==================  ==================
+==============  =======  ==================  ==================  ==================
+Edge group      Flops    SS (ps)             TT (ps)             FF (ps)
+==============  =======  ==================  ==================  ==================
+Header in       530      305.5 to 310.9      229.9 to 234.5      187.4 to 192.0
+``hdr_ready``   1        308.8               232.6               189.7
+Payload in      576      304.3 to 310.3      226.7 to 235.9      182.8 to 194.1
+Payload out     576      304.5 to 310.3      226.8 to 235.9      182.9 to 194.1
+Verdict         97       306.8 to 310.0      230.8 to 233.9      188.0 to 191.3
+AHB in          49       313.7 to 314.5      235.1 to 236.0      190.8 to 191.9
+AHB out         36       313.9 to 314.5      235.4 to 236.0      191.2 to 191.9
+==============  =======  ==================  ==================  ==================
 
-These are the project's clock reports (``build/cft/final/clock_SS.rpt`` and
-``clock_FF.rpt``) of the run of record, with arrivals midway between early and
-late. Insertion is 337.4 ps on ``clk`` and 332.7 ps on ``hclk`` at SS, skew
-57.5 ps and 1.0 ps. The SRAM clock pins lead the mean flop arrival by 12.2 to
-51.1 ps at SS and 12.2 to 44.7 ps at FF (estimates).
+=========================  ==============  ==============  ==============
+Tree                       SS (ps)         TT (ps)         FF (ps)
+=========================  ==============  ==============  ==============
+``clk`` mean flop arrival  307.1           231.5           188.9
+``clk`` insertion          337.5           253.1           207.9
+``clk`` skew               58.6            52.6            51.4
+``hclk`` mean arrival      314.2           235.7           191.5
+``hclk`` insertion         333.9           250.5           203.5
+``hclk`` skew              0.9             1.0             1.2
+=========================  ==============  ==============  ==============
+
+Insertion is the latest late arrival at any flop or SRAM clock pin, and the
+``clk`` skew includes the SRAM clock pins (estimates). The SRAM clock pins are
+aimed 40 ps ahead of the mean flop arrival at SS, so that the macros' clock-to-
+output fits the read cycle:
+
+======================  ===================  ===================
+SRAM clock pin          SS arrival, lead     FF arrival, lead
+======================  ===================  ===================
+``u_backend.u_ram_b0``  276.7, 30.4          160.0, 28.9
+``u_backend.u_ram_b1``  282.1, 25.0          163.6, 25.3
+``u_session.u_ram_s00`` 273.9, 33.2          159.3, 29.6
+``u_session.u_ram_s01`` 292.9, 14.2          176.6, 12.3
+``u_session.u_ram_s10`` 272.5, 34.6          162.3, 26.6
+``u_session.u_ram_s11`` 289.8, 17.3          175.4, 13.5
+``u_session.u_ram_s20`` 254.1, 53.0          142.8, 46.2
+``u_session.u_ram_s21`` 255.6, 51.5          146.1, 42.8
+``u_session.u_ram_s30`` 262.3, 44.8          146.9, 42.1
+``u_session.u_ram_s31`` 282.9, 24.2          162.4, 26.5
+``u_tuple.u_ram_t00``   268.7, 38.4          149.6, 39.3
+``u_tuple.u_ram_t01``   261.7, 45.4          148.1, 40.8
+``u_tuple.u_ram_t10``   271.0, 36.1          150.6, 38.4
+``u_tuple.u_ram_t11``   265.1, 42.0          147.5, 41.4
+``u_tuple.u_ram_t20``   272.5, 34.6          151.0, 37.9
+``u_tuple.u_ram_t21``   259.0, 48.1          143.3, 45.6
+``u_tuple.u_ram_t30``   278.5, 28.6          153.9, 35.0
+``u_tuple.u_ram_t31``   285.6, 21.5          159.4, 29.5
+======================  ===================  ===================
+
+All figures at the SRAM clock pins are estimates, since the SRAM views have a
+typical corner only. Hold at FF by path class, the same in function and shift
+mode (shift mode counts 10,072 port-input endpoints, since ``scan_en`` and the
+reset reach every flop there):
+
+=============================  =========  ===========  ==================================
+Class                          Endpoints  Worst (ps)   Worst endpoint
+=============================  =========  ===========  ==================================
+Port inputs                    1,171      +5.0         ``u_bridge.held_wdata_q[25]``
+Port outputs                   724        +33.9        ``pay_out[526]``
+Payload stage to stage         576        +17.6        ``u_passthru.east_q[506]``
+Register to SRAM input         1,012      +20.2        ``u_ram_s01`` ``wd_in[22]`` (estimate)
+SRAM output to register        481        +145.3       ``u_session.sweep_data[188]`` (estimate)
+Shift paths                    7,273      +8.4         ``u_regs.counter[13].snapshot_q[14]``
+Other register paths           5,627      +11.2        ``u_bridge.u_req_sync.stage2_q``
+=============================  =========  ===========  ==================================
+
+These tables are the project's clock report (``make clock-report``, reports
+``build/cft/final/clock_SS.rpt``, ``clock_TT.rpt``, ``clock_FF.rpt`` and
+``clock_FF_shift.rpt``) of the release run. Sign-off's own worst hold at FF is
++4.8 ps, in both modes. Flat timing of the chip may read hold inside a block a
+few ps worse than the block timed alone, so the chip should check hold at FF
+flat across the block's port registers.
 
 Resets
 ------
@@ -210,8 +267,8 @@ Figure (TT, workload of the bench)         Value
 =========================================  ==================================
 Power                                      116.7 mW
 of which the SRAMs                         98.1 mW (estimate)
-Static IR drop, ``VDD``                    1.18% (8.3 mV of 0.7 V)
-Static IR drop, ``VSS``                    1.95% (13.7 mV)
+Static IR drop, ``VDD``                    1.14% (8.0 mV of 0.7 V)
+Static IR drop, ``VSS``                    1.90% (13.3 mV)
 =========================================  ==================================
 
 The SRAM figure adds 3.0 mW for each 256x64 macro and 2.0 mW for each 256x32

@@ -352,5 +352,5 @@ Budgets
 - Session read cycle (S5): 943 ps less 28 ps uncertainty, 240 ps SRAM clock-to-output with derate, 25 ps setup and about 45 ps OCV, plus 40 ps from the early SRAM clock, leaves about 640 ps for wires, the live check, the 27-bit compares and the bypass compares.
 - Hash cycle (S4): about 5 XOR levels (250 ps), 60 ps of wire to the macro rows, 50 ps SRAM setup and 40 ps lost to the early SRAM clock.
 - Feistel to backend address (S5): two rounds with masking (about 500 ps), the index select and the AHB address mux (60 ps), 60 ps of wire and 50 ps setup. This is the tightest planned path.
-- Hold buffers stay under 10% of cell area: about 1,000 on register-driven SRAM inputs and one for every four flops on shift paths.
+- Hold buffers stay under 10% of cell area. The plan counted about 1,000 on register-driven SRAM inputs and one for every four flops on shift paths. The released layout has 3,725 on 6.15% of the cell area: 2,004 on the port inputs, whose hold counts from the mean clock arrival with the early derate against the capturing flop's late arrival, 1,325 on shift paths, 34 on SRAM inputs and 362 on other register paths. Hold repair uses the delay cells ``HB2xp67`` to ``HB4xp67`` with 5 ps of margin at the clock tree and global route and 2 ps in the ECO, which is timed on sign-off's extraction (run record Hold closure and routing congestion).
 - Vt: LVT throughout, SLVT only where the S4 and S5 paths need it, at most 32% of cells.

@@ -26,6 +26,15 @@ signoff-1   whole sign-off    +83.2     0         +10.6      n/a       0    4,67
 signoff-2   sign-off, layout  +99.5     0         +9.1       2         0    4,694     30,828  7a3ea1e  Sign-off
 signoff-3   SIGNOFF PASS      +99.5     0         +9.1       2         0    4,694     30,828  8a7faf0  Sign-off
 signoff-4   SIGNOFF PASS      +99.5     0         +9.1       2         0    4,694     30,828  16b5c2f  Sign-off
+hold-1      GDS and views     +99.9     0         +5.3       1         0    4,619     29,542  e68b326  Hold closure
+hold-2      GDS               +90.6     0         +7.2       1         0    4,690     30,602  e68b326  Hold closure
+hold-3      GDS               +103.0    0         +4.8       3         0    4,676     28,718  e68b326  Hold closure
+hold-4      GDS               +84.7     0         +5.3       1         0    4,601     28,155  e68b326  Hold closure
+hold-5      global route      +84.4     0         -12.5      2         n/a  n/a       n/a     e68b326  Hold closure
+hold-6      GDS and views     +103.8    0         +5.0       1         0    4,592     28,041  636887a  Hold closure
+hold-7      GDS               +99.9     0         +5.4       2         0    4,590     28,038  636887a  Hold closure
+route-1     GDS and views     +90.7     0         +5.2       100       0    4,593     28,041  636887a  Hold closure
+signoff-5   SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  9a96eb8  Sign-off
 ==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -37,4 +46,13 @@ From ``cts-1`` on, WNS is setup at SS and Hold the worst hold slack at FF, both
 on extracted parasitics. ``signoff-1`` to ``signoff-3`` are the sign-off
 command's own figures. ``signoff-2`` ran the layout, timing, decks and logic groups
 only. ``signoff-3`` is ``make signoff`` from a clean build that recorded runs/signoff.csv, and ``signoff-4``
-repeats it with the longer bench and is the run of record.
+repeats it with the longer bench and was the run of record until the release.
+
+The ``hold-`` runs and ``route-1`` are the late flow from the placed database,
+on the commit named plus the one change that the record Hold closure and
+routing congestion gives for each. Their slack is the flow's final timing on
+OpenROAD's extraction, which equals sign-off's. ``hold-5`` was stopped after the
+global route, whose hold repair had hit its buffer limit. Overflow from
+``hold-1`` on is the count of gcell edges over their adjusted capacity when the
+detailed route starts. ``signoff-5`` is ``make signoff`` at commit 9a96eb8 from a
+clean build, which recorded runs/signoff.csv.

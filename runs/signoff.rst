@@ -1,7 +1,7 @@
 Sign-off
 ========
 
-Three whole or partial runs of the sign-off command took the block from its first routed layout to SIGNOFF PASS.
+Whole or partial runs of the sign-off command took the block from its first routed layout to SIGNOFF PASS, and then to the release.
 
 signoff-1
 ---------
@@ -58,5 +58,39 @@ After the bench gained its long count of NO_BACKEND verdicts, ``make signoff`` a
     SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The layout came out the same as in ``signoff-3``, and the mutation check caught 29 of 30 and 19 of 20. This is the run of record.
+
+signoff-5
+---------
+
+The limits fixed at RTL freeze (60,000 cells, a die area of 24,990 to 25,000
+um2) replaced the first ones, signoff/pending became empty, and the hold closure
+(run record Hold closure and routing congestion) changed the clock stage, the
+ECO and the extraction. ``make signoff SIGNOFF_FLAGS=--record`` at commit
+9a96eb8 rebuilt the block from a clean build folder and recorded
+runs/signoff.csv again::
+
+    SIGNOFF PASS cft: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    CLOCK PASS SS func
+    CLOCK PASS TT func
+    CLOCK PASS FF func
+    CLOCK PASS FF shift
+    PASS  slvt         1.9 % of 28041 cells are SLVT, at most 32.0 %
+    PASS  hold_buffers 3725 hold buffers, 282.5 um2, 6.15 % of 4592 um2 cell area, under 10.0 %
+    PASS  cell_count   28041 placed cells, 24000 to 36000 allowed
+    SCAN 0 of 16 chains failed
+    XPROP 799 core and 377 fabric samples, 0 unknown
+
+=========================  ===========  ===========
+Figure                     signoff-4    signoff-5
+=========================  ===========  ===========
+Setup slack, SS (ps)       +99.5        +103.8
+Hold slack, FF (ps)        +9.1         +4.8
+Hold buffers               6,074        3,725
+Hold buffer area share     8.31%        6.15%
+IR drop (%)                1.95         1.90
+Power, TT workload (mW)    116.7        116.7
+Placed cells               30,828       28,041
+clk mean arrival, SS (ps)  306.4        307.1
+=========================  ===========  ===========
 
 Not checked by these runs: the ``faults`` check has no planted fault of the project's own, and ``rebuilt`` has no committed view to compare. The hold margin of 9.1 ps at FF and every figure at the SRAM pins rest on the macros' typical-only view, so they are estimates.

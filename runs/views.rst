@@ -111,9 +111,10 @@ Other findings
   the scan inputs and treats ``rst_n`` as asynchronous.
 * There is no view of the shift mode, so scan timing at the top rests on the
   netlist and SPEF.
-* With the final stage's SPEF OpenSTA reads +90.3 ps of setup slack at SS in
-  function mode, against sign-off's +99.5 ps on its own extraction. Hold agrees
-  (+28.6 against +28.5 ps at SS).
+* With the final stage's SPEF OpenSTA read +90.3 ps of setup slack at SS in
+  function mode, against sign-off's +99.5 ps on its own extraction. Hold agreed
+  (+28.6 against +28.5 ps at SS). The SPEF now comes from OpenROAD's extractor
+  and equals sign-off's (run record Hold closure and routing congestion).
 
 Not checked
 -----------
@@ -124,3 +125,23 @@ Not checked
 * Beyond the items above, input arcs were compared only in the sweep of 22
   inputs at SS, and no other output arc was compared.
 * The Liberty views' minimum period and pulse width arcs were not compared.
+
+Release run
+-----------
+
+``make read-back`` on the views of the release run (run ``signoff-5``, whose
+SPEF is OpenROAD's extraction) read the same 177 items: 174 matched and the
+same 3 did not::
+
+    FAIL arc SS hclk hsel hold rise: view 219.31 ps, routed 205.00 ps, difference +14.31
+    FAIL arc TT hclk hsel hold rise: view 172.91 ps, routed 162.39 ps, difference +10.52
+    FAIL arc FF hclk hsel hold rise: view 147.24 ps, routed 138.73 ps, difference +8.51
+    READ BACK FAIL: 3 items differ or could not be read
+
+The constraints as timed now give sign-off's setup slack at SS (+103.8 ps). A
+slow view written by OpenSTA's ``write_timing_model`` from the same DEF, SPEF
+and constraints was tried in place of the layout tool's. It missed 16 of the 16
+arcs at SS by 2 to 25 ps in both directions and the clock latency by 10 to
+13 ps, and gave ``VDD`` and ``VSS`` as signal inputs,
+so the layout tool keeps writing the views and the ``hsel`` arcs stay open.
+
