@@ -9,8 +9,8 @@ south edge. What the ports carry is in the interface note (Gannett-CFT
 interface). These notes give what the chip needs beyond it.
 
 Unless a figure names another run, it comes from the release run (Release 1.0,
-run ``signoff-5`` in the runs table), which built the views below from a clean
-build folder and passed sign-off. Figures that rest on the SRAMs' typical-only
+run ``release-1`` in the runs table, commit 0055026), which built the views
+below from a fresh clone and passed sign-off and its release bars. Figures that rest on the SRAMs' typical-only
 view are estimates.
 
 Hand-off views

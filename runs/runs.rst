@@ -35,6 +35,7 @@ hold-6      GDS and views     +103.8    0         +5.0       1         0    4,59
 hold-7      GDS               +99.9     0         +5.4       2         0    4,590     28,038  636887a  Hold closure
 route-1     GDS and views     +90.7     0         +5.2       100       0    4,593     28,041  636887a  Hold closure
 signoff-5   SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  9a96eb8  Sign-off
+release-1  SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  0055026  Sign-off
 ==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -55,4 +56,6 @@ OpenROAD's extraction, which equals sign-off's. ``hold-5`` was stopped after the
 global route, whose hold repair had hit its buffer limit. Overflow from
 ``hold-1`` on is the count of gcell edges over their adjusted capacity when the
 detailed route starts. ``signoff-5`` is ``make signoff`` at commit 9a96eb8 from a
-clean build, which recorded runs/signoff.csv.
+clean build, which recorded runs/signoff.csv. ``release-1`` is the release run:
+``make signoff`` and then ``signoff run signoff/cft.toml --release`` in a fresh
+clone of commit 0055026 with an empty build folder.

@@ -93,4 +93,25 @@ Placed cells               30,828       28,041
 clk mean arrival, SS (ps)  306.4        307.1
 =========================  ===========  ===========
 
+release-1
+---------
+
+The release run took a fresh clone of commit 0055026 with an empty build folder
+through ``make signoff`` and then ``signoff run signoff/cft.toml --release``.
+Both passed, and every own script passed::
+
+    make signoff:        SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    --release:           SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CLOCK PASS SS func
+    CLOCK PASS TT func
+    CLOCK PASS FF func
+    CLOCK PASS FF shift
+    PASS  hold_buffers 3725 hold buffers, 282.5 um2, 6.15 % of 4592 um2 cell area, under 10.0 %
+    SCAN 0 of 16 chains failed
+    XPROP 799 core and 377 fabric samples, 0 unknown
+
+Its figures equal those of ``signoff-5`` to the last digit (the record check
+passed against runs/signoff.csv), and the layout is the same. This is the run of
+Release 1.0.
+
 Not checked by these runs: the ``faults`` check has no planted fault of the project's own, and ``rebuilt`` has no committed view to compare. The hold margin of 9.1 ps at FF and every figure at the SRAM pins rest on the macros' typical-only view, so they are estimates.

@@ -129,8 +129,9 @@ Not checked
 Release run
 -----------
 
-``make read-back`` on the views of the release run (run ``signoff-5``, whose
-SPEF is OpenROAD's extraction) read the same 177 items: 174 matched and the
+``make read-back`` on the views of run ``signoff-5``, whose layout and views the
+release run ``release-1`` rebuilt unchanged and whose SPEF is OpenROAD's
+extraction, read the same 177 items: 174 matched and the
 same 3 did not::
 
     FAIL arc SS hclk hsel hold rise: view 219.31 ps, routed 205.00 ps, difference +14.31

@@ -8,7 +8,7 @@ The picture is the routed design of the release run, drawn as a plan: the SRAM r
 
 ## Release 1.0
 
-Figures come from the release run: `make signoff` at commit 9a96eb8 from a clean build folder (run `signoff-5`), which rebuilt the block to GDS and views, gave SIGNOFF PASS with 28 checks passed and 5 not applicable (frozen, antenna, rebuilt, levels, faults), recorded runs/signoff.csv, and passed every own script. `signoff run signoff/cft.toml --release` on the same build also passed. The clock report and own checks are the project's scripts in scripts/. The SRAM views have a typical corner only, so every figure that rests on them is an estimate. The hand-off views and how to use them are in doc/integration.rst.
+Figures come from the release run (`release-1` in runs/runs.rst): a fresh clone of commit 0055026 with an empty build folder, where `make signoff` rebuilt the block to GDS and views and gave SIGNOFF PASS (29 passed, the record check included; not applicable: frozen, antenna, rebuilt, levels, faults), every own script passed, and `signoff run signoff/cft.toml --release` then gave SIGNOFF PASS too. Later commits change only records and documents. The clock report and own checks are the project's scripts in scripts/. The SRAM views have a typical corner only, so every figure that rests on them is an estimate. The hand-off views and how to use them are in doc/integration.rst.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
