@@ -120,7 +120,12 @@ All, and their area share        6,074, 8.31%         3,725, 6.15%
 Hold at FF is now about 5 ps where it was 9 ps, because the ECO no longer pads
 every path to 8 ps on an extraction that read it better than it was. Flat
 timing at the chip may read hold inside a block a few ps worse than the block
-alone, which the integration notes state.
+alone, which the integration notes state. Run ``hold-8`` priced a block margin
+for that: the ECO of the release layout (commit 0055026) repaired to 6 ps
+instead of 2. It inserted 743 buffers for 35 endpoints under 6 ps, and the
+design then had 4,254 hold buffers on 6.93% of the cell area and +9.4 ps of
+hold at FF. That margin was not taken, since no flat timing of the chip exists
+yet to size it.
 
 Global-route overflow
 ---------------------

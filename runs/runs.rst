@@ -36,6 +36,7 @@ hold-7      GDS               +99.9     0         +5.4       2         0    4,59
 route-1     GDS and views     +90.7     0         +5.2       100       0    4,593     28,041  636887a  Hold closure
 signoff-5   SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  9a96eb8  Sign-off
 release-1  SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  0055026  Sign-off
+hold-8      GDS               +103.8    0         +9.4       1         0    4,630     28,570  0055026  Hold closure
 ==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
