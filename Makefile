@@ -102,3 +102,4 @@ clean:
 
 include flow/late.mk
 include flow/handoff.mk
+include eco/eco1.mk

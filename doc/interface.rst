@@ -153,7 +153,9 @@ Verdict port
      - tuple_set
      - Set of the tuple index that holds, or would hold, this header's tuple
 
-For the slow-path codes (8 to 15) only side and code are meaningful and bits 59:0 are zero.
+A NO_BACKEND verdict (code 14) carries bits 32:0 as a tracked verdict does: ``decoded``, ``server_id``, ``setting``, ``cid_length`` and ``tuple_set``. Its bits 59:33 are zero, because no session was read into the verdict or written. The slow path that installs the missing backend-map entry can then take the server ID from the verdict without decoding the connection ID again. Release 1.0 gives zeros in bits 32:0 of a NO_BACKEND verdict.
+
+For the other slow-path codes (8 to 13 and 15) only side and code are meaningful and bits 59:0 are zero.
 
 .. list-table:: Verdict codes
    :header-rows: 1

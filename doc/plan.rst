@@ -169,7 +169,7 @@ For a trackable header with CID set s and tag g, tuple set t and tag u:
 3. Hit on the known tuple: HIT. The stamp becomes now, state 0 becomes 1, and no tuple entry is written.
 4. Hit, not on the known tuple, session unbound: HIT. The stamp and state change as in 3, and the binding is inserted as in 7 with no drop.
 5. Hit, not on the known tuple, session bound: MIGRATED. The old binding is dropped, the new one inserted as in 7, the state becomes 2 and the stamp now. Port and backend stay as stored.
-6. No match: the backend-map entry is read. If it is not valid, the verdict is NO_BACKEND and nothing is written. Otherwise the victim way is the lowest invalid way, or else the lowest dead way, or else the live way with the largest age (lowest way on a tie), which gives NEW_EVICT instead of NEW. A valid victim that is bound has its binding dropped. The new entry is valid, state 0, tag g, the map's port and backend, stamp now, and its binding inserted as in 7.
+6. No match: the backend-map entry is read. If it is not valid, the verdict is NO_BACKEND, carries the decode fields and the tuple set in bits 32:0 (Release 1.1 on), and nothing is written. Otherwise the victim way is the lowest invalid way, or else the lowest dead way, or else the live way with the largest age (lowest way on a tie), which gives NEW_EVICT instead of NEW. A valid victim that is bound has its binding dropped. The new entry is valid, state 0, tag g, the map's port and backend, stamp now, and its binding inserted as in 7.
 7. Insert into tuple set t: when the drop lies in set t, the insert takes the dropped way as one write. Otherwise it takes the lowest invalid way of set t, leaving out the dropped way's memory (same way and same bank as the drop). With no such way the binding is not placed, the session is stored unbound and counter 13 counts it. The new tuple entry is valid, tag u and session location (s, w).
 
 A drop writes the tuple entry with valid 0. The other bits of an invalid tuple entry are never used. A binding is removed only by its own session, and an insert never replaces a valid tuple entry, so a bound session's binding location always points at its own binding. Several sessions may bind one tuple, which is the normal case when a client moves from its own connection ID to one issued by the server over the same 5-tuple.
