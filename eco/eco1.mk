@@ -41,13 +41,13 @@ eco1-synth: $(ECO_BUILD)/synth/$(DESIGN).v
 
 # LAYOUT ECO
 # On the released database, then extraction and timing as for the base.
-$(eval $(call stamp,eco1/layout,$(FINAL)/$(DESIGN).def eco/eco1.tcl $(LATE_INPUTS)))
+$(eval $(call stamp,eco1/layout,$(FINAL)/$(DESIGN).def eco/eco1.tcl eco/eco1_timing.tcl flow/final_timing.tcl $(LATE_INPUTS)))
 $(ECO_FINAL)/$(DESIGN).def: private BUILD := $(ECO_BUILD)
 $(ECO_FINAL)/$(DESIGN).def: private FINAL := $(ECO_FINAL)
 $(ECO_FINAL)/$(DESIGN).def: $(BUILD)/eco1/layout.inputs
 	$(call run-late-layout,layout,eco/eco1.tcl,ECO_START=$(ECO_START))
 	$(call run-extraction,$(FINAL)/$(DESIGN).def,$(FINAL)/$(DESIGN).spef)
-	$(call run-late-layout,final_timing,flow/final_timing.tcl)
+	$(call run-late-layout,final_timing,eco/eco1_timing.tcl)
 
 eco1: $(ECO_FINAL)/$(DESIGN).def
 

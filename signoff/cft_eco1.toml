@@ -91,3 +91,25 @@ reason = "read data held while the acknowledge is up, taken under the synchroniz
 [frozen]
 start = "build/cft/final/cft.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# Targets from the size of the change: two gates, the inverted code bits 0 to 3
+# and the ~code[3] buffer net rewired, fill taken out only under the new gates.
+[[goal]]
+figure = "cells_added"             # NOR2 and AO21, and a filler in each sliver
+max = 4
+
+[[goal]]
+figure = "cells_removed"           # fillers under 13 sites of new gates
+max = 13
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"           # four code nets, the ~code[3] buffer net, two new nets
+max = 7
