@@ -165,7 +165,8 @@ xprop-sim-bad:
 
 # SIGN-OFF
 # Everything again from a clean build, then the sign-off command and the
-# project's own scripts. Every step runs, and any failure fails the target.
+# project's own scripts, first on the released layout and then on its ECO.
+# Every step runs, and any failure fails the target.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds views
@@ -173,7 +174,11 @@ signoff:
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in clock-report own-checks hold-report scan-sim xprop-sim; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory eco1-views || exit 1; \
+	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
 
 # PICTURES OF THE ROUTED DESIGN
 # The plan (doc/layout.png) shows macros, cells, pins and the clock tree; the

@@ -24,6 +24,8 @@ step() {
 
 # FUNCTION
 step function signoff run signoff/cft.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step eco1-source make eco1-source
+step eco1-function signoff run signoff/cft_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_function
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
