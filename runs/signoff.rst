@@ -114,4 +114,4 @@ Its figures equal those of ``signoff-5`` to the last digit (the record check
 passed against runs/signoff.csv), and the layout is the same. This is the run of
 Release 1.0.
 
-Not checked by these runs: the ``faults`` check has no planted fault of the project's own, and ``rebuilt`` has no committed view to compare. The hold margin of 9.1 ps at FF and every figure at the SRAM pins rest on the macros' typical-only view, so they are estimates.
+Not checked by these runs: the ``faults`` check has no planted fault of the project's own, and ``rebuilt`` has no committed view to compare. The hold margin of +4.8 ps at FF of the release run and every figure at the SRAM pins rest on the macros' typical-only view, so they are estimates.
