@@ -15,8 +15,11 @@ if {[info exists ::env(CLOCK_LIMITS)]} {
     source $::env(CLOCK_LIMITS)
 }
 
-# HOLD SEARCH
+# PATH CLASSES
+# Hold by class at the fast corner in both modes, setup by class at the slow
+# corner in function mode.
 set hold_corners {FF}
+set setup_corners {SS}
 set payload_first u_passthru.west_q
 set payload_second u_passthru.east_q
 set path_limit 1000000               ;# endpoints a search may return
@@ -318,15 +321,15 @@ if {$mode eq "func"} {
     say ""
 }
 
-# HOLD BY PATH CLASS
-# Each class takes the worst hold path into each endpoint from a search of its
-# own, so an endpoint that paths of two classes reach counts in both.
-proc hold_paths {label args} {
-    global path_limit
-    set ends [find_timing_paths -path_delay min -group_path_count $path_limit \
+# SETUP AND HOLD BY PATH CLASS
+# Each class takes the worst path into each endpoint from a search of its own,
+# so an endpoint that paths of two classes reach counts in both.
+proc class_paths {label args} {
+    global path_limit kind delay
+    set ends [find_timing_paths -path_delay $delay -group_path_count $path_limit \
         -endpoint_path_count 1 -unique_paths_to_endpoint {*}$args]
     if {[llength $ends] >= $path_limit} {
-        miss "hold paths $label cut off at $path_limit endpoints"
+        miss "$kind paths $label cut off at $path_limit endpoints"
     }
     return $ends
 }
@@ -344,7 +347,14 @@ proc take_path {class end} {
     }
 }
 
+set class_kinds {}
 if {$corner in $hold_corners} {
+    lappend class_kinds hold min
+}
+if {$corner in $setup_corners && $mode eq "func"} {
+    lappend class_kinds setup max
+}
+foreach {kind delay} $class_kinds {
     set classes {
         port_input       measured
         port_output      measured
@@ -354,7 +364,7 @@ if {$corner in $hold_corners} {
         payload_stage    measured
         register_other   measured
     }
-    say "HOLD BY PATH CLASS ($corner, $mode; figures only, sign-off judges slack)"
+    say "[string toupper $kind] BY PATH CLASS ($corner, $mode; figures only, sign-off judges slack)"
     say "An endpoint counts in every class whose paths reach it. Shift paths run from a register to the SI pin of the next scan flop."
     set class_ends {}
     set worst {}
@@ -370,15 +380,15 @@ if {$corner in $hold_corners} {
         }
     }
 
-    foreach end [hold_paths "from the inputs" -from [all_inputs -no_clocks]] {
+    foreach end [class_paths "from the inputs" -from [all_inputs -no_clocks]] {
         take_path port_input $end
     }
-    foreach end [hold_paths "to the outputs" -to [all_outputs]] {
+    foreach end [class_paths "to the outputs" -to [all_outputs]] {
         if {![get_property [get_property $end startpoint] is_port]} {
             take_path port_output $end
         }
     }
-    foreach end [hold_paths "from the SRAMs" -from $sram_starts] {
+    foreach end [class_paths "from the SRAMs" -from $sram_starts] {
         set finish [get_property $end endpoint]
         if {[get_property $finish is_port]} continue
         if {[dict exists $macros [instance_name $finish]]} {
@@ -391,7 +401,7 @@ if {$corner in $hold_corners} {
     # Shift paths end on the SI pin of a scan flop and start at a register,
     # the lockup latch included. A scan_in port into the head of a chain is a
     # port input, and the last flop of a chain into scan_out a port output.
-    foreach end [hold_paths "from the registers" -from $register_starts] {
+    foreach end [class_paths "from the registers" -from $register_starts] {
         set start [get_property $end startpoint]
         set finish [get_property $end endpoint]
         if {[get_property $finish is_port]} continue
@@ -410,8 +420,8 @@ if {$corner in $hold_corners} {
         }
     }
 
-    # The worst hold path into every endpoint must lie in some class.
-    set all_ends [hold_paths "to every endpoint"]
+    # The worst path into every endpoint must lie in some class.
+    set all_ends [class_paths "to every endpoint"]
     set outside {}
     set all_slacks {}
     foreach end $all_ends {
@@ -437,12 +447,12 @@ if {$corner in $hold_corners} {
     if {[llength $all_slacks]} {
         say [format "%-16s %9d %8.1f" all [llength $all_ends] [tcl::mathfunc::min {*}$all_slacks]]
     }
-    miss_pins "hold endpoints whose worst path lies in no class" $outside
+    miss_pins "$kind endpoints whose worst path lies in no class" $outside
     miss_pins "path classes without an endpoint" $empty
     say ""
 }
 
-if {$mode ne "func" && $corner ni $hold_corners} {
+if {![llength $class_kinds] && $mode ne "func"} {
     miss "nothing to report for $mode at $corner"
 }
 
