@@ -48,7 +48,8 @@
       "+test=fabric_reset +seed=8",
       "+test=reset_xfer +seed=9",
       "+test=both_resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=backpressure +seed=11"
+      "+test=backpressure +seed=11",
+      "+test=no_backend +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
