@@ -189,12 +189,47 @@ With the new checks the destination port (collide), the tick counter (ageing), t
 - The bridge's request raised while the fabric side sees ``core_ready`` low. The term matters only when a request waits while the core is in reset or sweeping. In every case we built (the pair above at 48 offsets, writes across the end of the sweep at 16 phases, the earlier core resets during transfers) the transfer ended with ERROR and nothing landed. We expect that the request it raises reaches the core only while the core is held in reset, which the 16 ns minimum reset length ensures, so a test would need a reset shorter than the interface allows. This is inferred from the ports alone.
 - The load enable of the verdict's setting field stuck at 1 (control draw). It loads the field in cycles with no header, and no verdict in any run differed. A difference while ``vrd_valid`` is low would not break the interface, which defines ``vrd_data`` only while ``vrd_valid`` is high.
 
+Release 1.1
+-----------
+
+From Release 1.1 on, a NO_BACKEND verdict carries the decode fields and the tuple set in bits 32:0 (Gannett-CFT interface, Verdict port). The model and testbench changes are patches of the ECO. They are applied with the RTL patch to a copy of the Release 1.0 sources, so the Release 1.0 bench above still builds as recorded. The ECO design description lists the eleven runs above and ``test=no_backend``.
+
+- The model fills bits 32:0 of a NO_BACKEND verdict as for a tracked one, so every NO_BACKEND verdict of every run is compared in all 96 bits.
+- The testbench checks every slow-path verdict a second time, from the header and the configuration alone and apart from the model's decision. A NO_BACKEND verdict must have zeros in bits 59:33 and the header's ``decoded``, ``server_id``, ``setting``, ``cid_length`` and ``tuple_set`` in bits 32:0. Every other slow-path verdict must have zeros in bits 59:0.
+- ``test=no_backend`` sends new flows whose map entry is invalid, with three kinds of index: the decoded server ID, the CID hash for an ID that cannot be decoded (setting 3, or too short for its setting's field), and the CID hash for a decoded ID of 512 or above. Forty of each kind go back to back, and each must give NO_BACKEND with its kind of index. The run also alternates a new session and an unmapped flow in one set back to back, in eight sets. For each kind it then writes the missing map entry, at the verdict's server ID when ``decoded`` is 1 and at the CID set otherwise, and the same header must come back NEW with the written port and backend and the same bits 32:0. Then follow 800 mixed headers, with corrupted copies of the unmapped flows, and 60 headers while ``enable`` is 0. The run fails if any kind of index was not seen.
+
+.. list-table:: Release 1.1 runs on the ECO sources
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Run
+     - Result
+     - Notes
+   * - ``test=no_backend`` (seed 12)
+     - pass
+     - 1,026 verdicts in 0.25 s. 397 NO_BACKEND, of which 146 by the decoded ID, 132 by the hash with server ID 0 and 119 by the hash with an ID of 512 or above. 174 other slow-path verdicts.
+   * - The eleven runs above
+     - pass
+     - NO_BACKEND verdicts checked: 603 in ``workload``, 65,774 in ``backpressure``, between 8 and 126 in each of the others
+
+To see the new checks fail, we applied the model and bench patches without the RTL patch, so that the Release 1.0 RTL gives zeros in bits 32:0 of a NO_BACKEND verdict. All twelve runs then fail at their first NO_BACKEND verdict, where both the field check and the model comparison report it::
+
+  MISMATCH 10451000 ps cycle 11083: NO_BACKEND verdict of the header accepted at cycle 11074
+    header fields decoded=1 sid=123 setting=0 len=9 tuple_set=115
+    bits 32:0     decoded=0 sid=0 setting=0 len=0 tuple_set=0
+  MISMATCH 10451000 ps cycle 11083: verdict of header accepted at cycle 11074
+  BENCH FAIL no_backend: 6 mismatches
+
+With the Release 1.0 model as well, which expects those zeros, only the field check fires, and every run still fails.
+
+The sign-off checks of the ECO configuration pass. The bench passes all twelve runs. Coverage reaches 100% of lines (485) and 230 of 231 branches, where the one left is the ``test_mode`` arm of the core reset select. The mutants are caught at 29 of 30 (26 needed) and 19 of 20 in control logic (14 needed). The two survivors are the two of Release 1.0 above, the bridge's request term and the load enable of the verdict's setting field. The draw put no mutant in the new gating of the verdict formatter. In a copy of the ECO sources we changed that gating by hand, in five ways (the fields moved from NO_BACKEND to DISABLED, DISABLED or TRUNCATED given them as well, the fields kept for every code, and bits 59:33 kept for NO_BACKEND), and ``test=no_backend`` failed on each.
+
 Not covered
 -----------
 
 - Two live ways with one tag in a set, which would test the priority of the way on its known tuple. Such a pair only arises when ``TIMEOUT`` is raised before the sweep marks a dead way, and the sweep's position is not visible at the ports.
 - Counter snapshots above bit 15, except counter 11, which the long count carries past bit 16.
-- Scan, and the netlist runs, which sign-off makes from the same bench.
+- Scan, and the netlist runs, which sign-off makes from the same bench. The netlist runs of the ECO were not part of the Release 1.1 checks above.
 
 Questions on the specification
 ------------------------------
@@ -202,3 +237,4 @@ Questions on the specification
 - The verdict's ``server_id`` is the decoded 16-bit value whenever the ID can be decoded, also when it is 512 or above and the index comes from the hash. The interface note reads so, and the block agrees.
 - When a ``TICK`` write takes effect is stated in the specification (Gannett-CFT plan, Session and tuple rules). The ageing run checks both cases, a tick shorter than the new length and one that has already lasted longer.
 - A write that a fabric reset cuts in its address phase cannot have reached the core, but the bench also accepts the new value there, as it does for every cut write.
+- A NO_BACKEND verdict whose index came from the CID hash (``decoded`` 0) does not carry that index, since bits 44:36 are zero. The slow path that installs the entry must hash the connection ID itself. ``test=no_backend`` installs such entries at the CID set that the bench computes.
