@@ -13,6 +13,24 @@ run ``release-1`` in the runs table, commit 0055026), which built the views
 below from a fresh clone and passed sign-off and its release bars. Figures that rest on the SRAMs' typical-only
 view are estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one function: a NO_BACKEND verdict carries the decode fields
+and the tuple set in bits 32:0 (Gannett-CFT interface, Verdict port). It was made
+as an ECO on the Release 1.0 layout (run record Release 1.1 ECO), and
+``make eco1-views`` writes its views into ``build/cft/eco1/final/`` under the
+same names. Against Release 1.0:
+
+- ``cft.lef``, ``cft_func.sdc`` and ``cft_shift.sdc`` are the same files, byte for byte. Ports, pin shapes, pin order, outline and clock tree are unchanged, and sign-off's frozen check holds them.
+- ``cft.def``, ``cft.gds`` and ``cft.v`` hold two more cells (a NOR2 and an AO21 beside the verdict logic), seven nets with new wiring and seven fillers fewer and one more. No other cell moved.
+- ``cft.spef`` differs on those seven nets and their neighbours' coupling.
+- The Liberty views give the same timing: read back, every arc is within 0.01 ps of Release 1.0's. Some tables have other index points, since the view writer picks them from the extracted design, so the files differ in text.
+
+A top that was built with Release 1.0 needs no change of floorplan, routing or
+constraints to take Release 1.1. Its verdict consumer must expect the new fields
+in NO_BACKEND verdicts.
+
 Hand-off views
 --------------
 

@@ -37,6 +37,8 @@ route-1     GDS and views     +90.7     0         +5.2       100       0    4,59
 signoff-5   SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  9a96eb8  Sign-off
 release-1  SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  0055026  Sign-off
 hold-8      GDS               +103.8    0         +9.4       1         0    4,630     28,570  0055026  Hold closure
+eco1-1      SIGNOFF FAIL      +103.8    0         +4.8       1         0    4,592     28,043  a89187d  Release 1.1 ECO
+eco1-2      SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,043  41d1aed  Release 1.1 ECO
 ==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -60,3 +62,9 @@ detailed route starts. ``signoff-5`` is ``make signoff`` at commit 9a96eb8 from 
 clean build, which recorded runs/signoff.csv. ``release-1`` is the release run:
 ``make signoff`` and then ``signoff run signoff/cft.toml --release`` in a fresh
 clone of commit 0055026 with an empty build folder.
+
+The ``eco1-`` runs are the Release 1.1 ECO on the routed database of ``release-1``
+(run record Release 1.1 ECO), judged by ``signoff run signoff/cft_eco1.toml``.
+``eco1-1`` failed only its record check, since the configuration had no row in
+runs/signoff.csv yet, and ``eco1-2`` is the same layout with ``--record``. Their
+overflow is the edge of Release 1.0 that the ECO's global route left as it was.

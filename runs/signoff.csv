@@ -15,3 +15,19 @@ cft,synth_cells,21382
 cft,throughput_mhps,530.223
 cft,timed_endpoints,39979
 cft,wire_length_um,346168
+cft_eco1,bench_headers_per_kcycle,500
+cft_eco1,bench_latency_cycles,9
+cft_eco1,cell_area_um2,4591.99
+cft_eco1,core_area_um2,24306
+cft_eco1,die_area_um2,24998.6
+cft_eco1,excepted_endpoints,14962
+cft_eco1,exceptions,9
+cft_eco1,hold_slack_ns,0.0048
+cft_eco1,max_delays_ns,12.943
+cft_eco1,period_ns,0.943
+cft_eco1,power_mw,116.695
+cft_eco1,setup_slack_ns,0.103811
+cft_eco1,synth_cells,21351
+cft_eco1,throughput_mhps,530.223
+cft_eco1,timed_endpoints,39979
+cft_eco1,wire_length_um,346213
