@@ -10,7 +10,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 BENCH_SOURCES := $(shell find model tb -type f | sort)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-checks
+.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-equivalence eco1-checks
 
 # The views and checks of the ECO layout run in a second make with FINAL set to
 # its folder, which must not see the rules below a second time.
@@ -53,6 +53,13 @@ eco1: $(ECO_FINAL)/$(DESIGN).def
 
 eco1-views: $(ECO_FINAL)/$(DESIGN).def $(ECO_BUILD)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory FINAL=$(ECO_FINAL) gds views
+
+# EQUIVALENCE
+# The ECO netlist against the patched RTL, with the hints of the base synthesis
+# that every unchanged cell of that netlist comes from.
+eco1-equivalence: private RTL_FILES := $(ECO_RTL_FILES)
+eco1-equivalence: $(ECO_FINAL)/$(DESIGN).def
+	$(call run-equivalence,$(ECO_BUILD)/equivalence,$(ECO_FINAL)/$(DESIGN).v)
 
 # OWN SIGN-OFF SCRIPTS ON THE ECO LAYOUT
 eco1-checks: $(ECO_SRC)/patched
