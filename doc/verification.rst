@@ -229,7 +229,7 @@ Not covered
 
 - Two live ways with one tag in a set, which would test the priority of the way on its known tuple. Such a pair only arises when ``TIMEOUT`` is raised before the sweep marks a dead way, and the sweep's position is not visible at the ports.
 - Counter snapshots above bit 15, except counter 11, which the long count carries past bit 16.
-- Scan, and the netlist runs, which sign-off makes from the same bench. The netlist runs of the ECO were not part of the Release 1.1 checks above.
+- Scan, and the netlist runs, which sign-off makes from the same bench. For Release 1.1 sign-off ran all twelve runs, ``test=no_backend`` included, on the resynthesized netlist and on the routed ECO netlist, from three random start states and from all ones, and every one passed (run ``eco1-2``).
 
 Questions on the specification
 ------------------------------
