@@ -55,10 +55,12 @@ eco1-views: $(ECO_FINAL)/$(DESIGN).def $(ECO_BUILD)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory FINAL=$(ECO_FINAL) gds views
 
 # EQUIVALENCE
-# The ECO netlist against the patched RTL, with the hints of the base synthesis
-# that every unchanged cell of that netlist comes from.
+# The routed ECO netlist against the patched RTL. The hints must come from the
+# resynthesis of the patched RTL: with those of the base synthesis the checker
+# finds no relation between the registers and gives no answer.
 eco1-equivalence: private RTL_FILES := $(ECO_RTL_FILES)
-eco1-equivalence: $(ECO_FINAL)/$(DESIGN).def
+eco1-equivalence: private SYNTH_DIR := $(ECO_BUILD)/synth
+eco1-equivalence: $(ECO_FINAL)/$(DESIGN).def $(ECO_BUILD)/synth/$(DESIGN).v
 	$(call run-equivalence,$(ECO_BUILD)/equivalence,$(ECO_FINAL)/$(DESIGN).v)
 
 # OWN SIGN-OFF SCRIPTS ON THE ECO LAYOUT
@@ -68,6 +70,7 @@ eco1-checks: $(ECO_SRC)/patched
 	    $(MAKE) --no-print-directory FINAL=$(ECO_FINAL) $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" XPROP_DIR=$(ECO_BUILD)/xprop xprop-sim || status=1; \
+	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
 	exit $$status
 
 endif
