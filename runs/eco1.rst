@@ -140,7 +140,8 @@ into runs/signoff.csv and gave::
 resynthesized (``files.synth``), and the rtl check against the patched RTL
 itself.
 
-The own scripts on the ECO layout (``make eco1-checks``) passed: the clock report
+The own scripts on the ECO layout (``make eco1-checks``) passed: the equivalence
+run above, the clock report
 at SS, TT and FF in function mode and at FF in shift mode, the own checks
 (utilization 51.8%, SLVT 1.9%, 3,725 hold buffers at 6.15% of cell area,
 28,043 placed cells), the hold-buffer report, the scan shift through all 16
@@ -149,12 +150,14 @@ chains and the four-state reset simulation of the patched RTL.
 Not checked, or failed
 ----------------------
 
-- Our own equivalence run with the team's equivalence checker, of the routed
-  ECO netlist against the patched RTL (``make eco1-equivalence``), ended with no
-  answer after 9 minutes: it found no relation between the registers and asked
-  for the reset. The same check on the placed netlist of the flow passes in CI.
-  Sign-off's equivalence and rtl checks of the ECO netlist pass, and they are
-  the proof of record.
+- Our own equivalence run with the team's equivalence checker
+  (``make eco1-equivalence``, part of ``make eco1-checks``) proves the routed ECO
+  netlist equal to the patched RTL in about 5 seconds. It needs the hints of the
+  patched RTL's resynthesis. The first attempt, with the hints of the Release 1.0
+  synthesis, found no relation between the registers in 9 minutes and gave no
+  answer. Against the Release 1.0 RTL, which the ECO netlist does not implement,
+  the check fails (no answer, exit 2, after 6 minutes) rather than proving a
+  difference.
 - The hand-off views were read back as for Release 1.0 (``make read-back``
   with ``FINAL`` set to the ECO's folder): 174 of 177 items match, and the three
   misses are the same rising-``hsel`` hold arcs as in Release 1.0.

@@ -39,7 +39,7 @@ The targets of the ECO were derived from the size of the change before it was ju
 Closed in Release 1.1:
 
 - NO_BACKEND verdicts carry bits 32:0. The specification, model and bench follow, and the bench checks every slow-path verdict's fields from the header alone, with a run (`test=no_backend`) that covers a decoded and a hashed backend-map index. The new checks fail on the Release 1.0 RTL (Gannett-CFT verification, Release 1.1).
-- The ECO is a scripted stage on the released routed database. Sign-off's equivalence proves its netlist against the resynthesized patched RTL, and the frozen check holds ports, pins, pin order, outline, clock tree and placement, with every frozen figure within its target.
+- The ECO is a scripted stage on the released routed database. Sign-off's equivalence proves its netlist against the resynthesized patched RTL, our own equivalence run proves it against the patched RTL, and the frozen check holds ports, pins, pin order, outline, clock tree and placement, with every frozen figure within its target.
 - The clock report gives setup by path class at SS beside hold by class at FF, and no class moved by more than 0.1 ps in the ECO.
 - `make signoff` builds and signs off both levels, and CI runs the ECO's function checks too.
 
@@ -50,7 +50,6 @@ Open, with the best figure and cause:
 - The timing views state the hold of a rising `hsel` 9 to 14 ps stricter than the routed timing (SS +14.3, TT +10.5, FF +8.5 ps), and a few other AHB input arcs by less, in both releases. The layout tool's timer, which writes the views, and OpenSTA treat the wire of that input net differently. The error is on the safe side. A slow view written by OpenSTA instead missed every arc compared, by up to 25 ps and on both sides, so the views stay as they are and `make read-back` stays out of `make signoff`.
 - The global route leaves one gcell edge over its adjusted capacity, with free tracks, where payload outputs cross the backend macro `u_ram_b1` on M6. The detailed route is clean. The pins behind the backend macros are the cause, and the frozen outline has no room to move the macros. The ECO left it as it was.
 - Two mutants survive the bench (the bridge's request guard on `core_ready`, and the load enable of the verdict's setting field), within the bars (29 of 30 and 19 of 20 caught), on both RTLs. doc/verification.rst says why no test at the ports shows them. The draw placed no mutant in the ECO's gating, and five hand-made changes of it each failed the new run.
-- The team's equivalence checker gave no answer on the routed ECO netlist (run record Release 1.1 ECO). Sign-off's equivalence and rtl checks, which pass, are the proof of record.
 - A hashed NO_BACKEND verdict does not carry its backend-map index, since bits 44:36 stay zero as the change asks, so the slow path hashes the connection ID itself in that case.
 - Hold at FF has 4.8 ps of slack, and the SRAM clock leads at FF are 12.3 to 46.2 ps, all on the macros' typical-only view, so they are estimates. Flat timing at the chip may read hold inside the block a few ps worse than the block alone.
 - The functional limits that the specification states stand: IPv6 connection IDs that end beyond frame byte 75 get TRUNCATED, a false 27-bit tag hit is taken as a migration, and the age sweep of a bank stops while every header reads that bank.
@@ -64,7 +63,7 @@ RTL freeze: the RTL of Release 1.0 is frozen at commit d10819a, the last change 
 | `make ci` | The test command: the function checks (lock, design, bench, coverage, mutants) of both releases, the flow through placement, the floorplan checks, equivalence of the placed netlist and the early sign-off. `.ci/run` calls it. |
 | `make gds views` | The flow to the routed database, GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC, under build/cft/ |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cft.toml` and the project's own checks (clock report, own checks, hold-buffer report, scan shift simulation, four-state reset simulation); then the Release 1.1 ECO, `signoff run signoff/cft_eco1.toml` and the same checks on its layout |
-| `make eco1-views`, `make eco1-checks` | The ECO's patched sources, resynthesis, layout ECO, extraction, GDS and views under build/cft/eco1/, and the own checks on its layout |
+| `make eco1-views`, `make eco1-checks` | The ECO's patched sources, resynthesis, layout ECO, extraction, GDS and views under build/cft/eco1/, and the own checks on its layout with the equivalence of its netlist to the patched RTL |
 | `make read-back`, `make pin-table` | The hand-off views read back against the routed design, and the pin, strap and scan tables of the integration notes |
 | `make own-script-tests` | Each own script run on its bad case in tests/cases, which it must fail |
 | `make picture-routed` | doc/layout.png and runs/layout_routed.png from the final DEF (OpenROAD and ImageMagick) |
