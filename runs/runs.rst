@@ -39,6 +39,7 @@ release-1  SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592
 hold-8      GDS               +103.8    0         +9.4       1         0    4,630     28,570  0055026  Hold closure
 eco1-1      SIGNOFF FAIL      +103.8    0         +4.8       1         0    4,592     28,043  a89187d  Release 1.1 ECO
 eco1-2      SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,043  41d1aed  Release 1.1 ECO
+release-2   SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,043  2113a59  Release 1.1 ECO
 ==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -66,5 +67,9 @@ clone of commit 0055026 with an empty build folder.
 The ``eco1-`` runs are the Release 1.1 ECO on the routed database of ``release-1``
 (run record Release 1.1 ECO), judged by ``signoff run signoff/cft_eco1.toml``.
 ``eco1-1`` failed only its record check, since the configuration had no row in
-runs/signoff.csv yet, and ``eco1-2`` is the same layout with ``--record``. Their
+runs/signoff.csv yet, and ``eco1-2`` is the same layout with ``--record``.
+``release-2`` is the release run of Release 1.1: ``make signoff`` and then
+``signoff run --release`` on both configurations in a fresh clone of commit
+2113a59 with an empty build folder. Its row gives the ECO layout. Release 1.0's
+layout in that run equals ``release-1`` byte for byte. Their
 overflow is the edge of Release 1.0 that the ECO's global route left as it was.

@@ -114,4 +114,39 @@ Its figures equal those of ``signoff-5`` to the last digit (the record check
 passed against runs/signoff.csv), and the layout is the same. This is the run of
 Release 1.0.
 
+eco1-2
+------
+
+The Release 1.1 ECO has its own configuration, signoff/cft_eco1.toml, with the same
+limits, the patched RTL and bench, the resynthesized patched RTL as the reference
+of equivalence, a frozen table against the Release 1.0 DEF and its own targets
+(run record Release 1.1 ECO). ``signoff run signoff/cft_eco1.toml --record`` at
+commit 41d1aed wrote its rows into runs/signoff.csv::
+
+    SIGNOFF PASS cft_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+release-2
+---------
+
+The release run of Release 1.1 took a fresh clone of commit 2113a59 with an empty
+build folder through ``make signoff``, which rebuilt Release 1.0, signed it off,
+applied the ECO and signed that off, with every own script on both layouts, and
+then through ``signoff run --release`` on both configurations::
+
+    make signoff, cft:       SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff, cft_eco1:  SIGNOFF PASS cft_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft:          SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    --release, cft_eco1:     SIGNOFF PASS cft_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    CLOCK PASS SS func, TT func, FF func, FF shift (both layouts)
+    PASS  hold_buffers 3725 hold buffers, 282.5 um2, 6.15 % of 4592 um2 cell area, under 10.0 % (both layouts)
+    PASS  cell_count   28041 placed cells (Release 1.0), 28043 (Release 1.1)
+    SCAN 0 of 16 chains failed (both layouts)
+    XPROP 799 core and 377 fabric samples, 0 unknown (both RTLs)
+    eqcheck of the routed ECO netlist against the patched RTL: EQUIVALENT
+
+The Release 1.0 DEF, netlist, LEF and slow Liberty view that it built equal
+those of the Release 1.0 build of record (``signoff-5`` and ``release-1``, which were the same) byte for byte, and the ECO's DEF, netlist and LEF equal
+those of ``eco1-2``. The record check passed on both configurations against
+runs/signoff.csv. This is the run of Release 1.1.
+
 Not checked by these runs: the ``faults`` check has no planted fault of the project's own, and ``rebuilt`` has no committed view to compare. The hold margin of +4.8 ps at FF of the release run and every figure at the SRAM pins rest on the macros' typical-only view, so they are estimates.

@@ -10,7 +10,7 @@ The picture is the routed design of the Release 1.0 run, drawn as a plan (the EC
 
 Release 1.1 changes one function: a NO_BACKEND verdict carries the decode fields and the tuple set in bits 32:0 (Gannett-CFT interface, Verdict port), where Release 1.0 gives zeros. It was made as an ECO on the routed database of Release 1.0, as a change after hand-off is made. The RTL, model and bench changes are patches in eco/ that make applies to a copy under build/, and eco/eco1.tcl edits the released layout: two gates placed in fill beside the verdict logic, 33 pins moved to the new gate, seven nets routed again and nothing else moved (run record Release 1.1 ECO). `make` still rebuilds the Release 1.0 database byte for byte, and signoff/cft.toml still signs it off.
 
-Release 1.0 figures come from its release run (`release-1` in runs/runs.rst, commit 0055026). Release 1.1 figures come from the sign-off run of the ECO layout that recorded them (`eco1-2`, commit 41d1aed), where `signoff run signoff/cft_eco1.toml` gave SIGNOFF PASS (29 passed; not applicable: antenna, rebuilt, levels, faults, and record, which it wrote), and every own script passed on the ECO layout. The clock report and own checks are the project's scripts in scripts/. The SRAM views have a typical corner only, so every figure that rests on them is an estimate. The hand-off views and what changed in them are in doc/integration.rst.
+Figures come from the release run of Release 1.1 (`release-2` in runs/runs.rst): a fresh clone of commit 2113a59 with an empty build folder, where `make signoff` rebuilt Release 1.0 byte for byte as released, signed it off, applied the ECO and signed that off, with SIGNOFF PASS on both configurations, `cft` (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) and `cft_eco1` (30 passed; not applicable: antenna, rebuilt, levels, faults), and every own script passed on both layouts. `signoff run --release` then passed on both configurations too. Later commits change only records and documents. The clock report and own checks are the project's scripts in scripts/. The SRAM views have a typical corner only, so every figure that rests on them is an estimate. The hand-off views and what changed in them are in doc/integration.rst.
 
 | Item | Target | Release 1.0 (`cft`) | Release 1.1 (`cft_eco1`) | Source |
 |---|---|---|---|---|
