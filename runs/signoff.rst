@@ -142,7 +142,7 @@ then through ``signoff run --release`` on both configurations::
     PASS  cell_count   28041 placed cells (Release 1.0), 28043 (Release 1.1)
     SCAN 0 of 16 chains failed (both layouts)
     XPROP 799 core and 377 fabric samples, 0 unknown (both RTLs)
-    eqcheck of the routed ECO netlist against the patched RTL: EQUIVALENT
+    Equivalence of the routed ECO netlist to the patched RTL (make eco1-equivalence): equivalent
 
 The Release 1.0 DEF, netlist, LEF and slow Liberty view that it built equal
 those of the Release 1.0 build of record (``signoff-5`` and ``release-1``, which were the same) byte for byte, and the ECO's DEF, netlist and LEF equal
