@@ -1,5 +1,5 @@
-Release 1.1 ECO: decode fields in NO_BACKEND verdicts
-=====================================================
+Release 1.1 ECO
+===============
 
 From Release 1.1 on, a NO_BACKEND verdict carries bits 32:0 as a tracked verdict
 does (Gannett-CFT interface, Verdict port). The slow path that installs a missing
