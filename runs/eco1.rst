@@ -50,8 +50,9 @@ path through the seven nets on the extracted layout and stops if one misses.
 Targets
 -------
 
-The targets were set in signoff/cft_eco1.toml from the size of the change before
-the ECO was judged. Two gates are added. A filler sliver beside each may need
+The targets were set in signoff/cft_eco1.toml from the size of the change, after
+a trial of the layout script had placed the two gates and before the sign-off
+command had measured any frozen figure. Two gates are added. A filler sliver beside each may need
 one new filler. No logic cell is removed, and at most one filler for each of the
 13 sites under the new gates. Nothing moves or is resized. The nets rerouted are
 the four inverted code bits, which gain a load, the ~code[3] buffer net, which

@@ -32,7 +32,7 @@ Figures come from the release run of Release 1.1 (`release-2` in runs/runs.rst):
 | ECO: nets rerouted | at most 7 (the nets whose pins change) | | 7 | sign-off frozen |
 | ECO: kept from Release 1.0 | ports, pins, pin order, outline, clock tree, placement | | all kept | sign-off frozen |
 
-The targets of the ECO were derived from the size of the change before it was judged (run record Release 1.1 ECO). The placed size is about 30,000 cells, not the 48,000 of the first estimate. The full design, every unit and all 18 macros, is that size, and the plan corrects its estimate to match rather than padding the design. `FEISTEL_UNROLL` is 2, the nearer of its two values.
+The targets of the ECO were derived from the size of the change, before the sign-off command measured any frozen figure (run record Release 1.1 ECO). The placed size is about 30,000 cells, not the 48,000 of the first estimate. The full design, every unit and all 18 macros, is that size, and the plan corrects its estimate to match rather than padding the design. `FEISTEL_UNROLL` is 2, the nearer of its two values.
 
 ## Status
 
