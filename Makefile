@@ -39,7 +39,9 @@ $(SYNTH_DIR)/$(DESIGN).v: $(BUILD)/synth.inputs
 	$(call run-synthesis,$(SYNTH_DIR),$(FUNC_SDC))
 
 LAYOUT_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) tools/tools.mk
-$(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl $(LAYOUT_INPUTS)))
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?=
+$(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(FLOORPLAN_SCRIPT) $(FLOORPLAN_INPUTS) $(LAYOUT_INPUTS)))
 $(eval $(call stamp,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS)))
 $(eval $(call stamp,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(LAYOUT_INPUTS)))
 $(eval $(call stamp,place,$(BUILD)/scan_swap.odb flow/place.tcl $(LAYOUT_INPUTS)))
@@ -47,7 +49,7 @@ $(eval $(call stamp,stitch,$(BUILD)/place.odb flow/scan_stitch.tcl $(LAYOUT_INPU
 $(eval $(call stamp,dplace,$(BUILD)/stitch.odb flow/detail_place.tcl $(LAYOUT_INPUTS)))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
-	$(call run-layout,floorplan,flow/floorplan.tcl)
+	$(call run-layout,floorplan,$(FLOORPLAN_SCRIPT))
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
 	$(call run-layout,pdn,flow/pdn.tcl)
 $(BUILD)/scan_swap.odb: $(BUILD)/scan_swap.inputs
@@ -70,8 +72,10 @@ dplace: $(BUILD)/dplace.odb
 ci-flow: dplace check-floorplan
 
 # CHECKS
+EQUIVALENCE_NETLIST ?= $(BUILD)/dplace.v
+EQUIVALENCE_DIR ?= $(BUILD)/equivalence
 equivalence: $(BUILD)/dplace.odb
-	$(call run-equivalence,$(BUILD)/equivalence,$(BUILD)/dplace.v)
+	$(call run-equivalence,$(EQUIVALENCE_DIR),$(EQUIVALENCE_NETLIST))
 
 early: $(BUILD)/dplace.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
@@ -103,3 +107,4 @@ clean:
 include flow/late.mk
 include flow/handoff.mk
 include eco/eco1.mk
+include grade/grade.mk
