@@ -108,3 +108,4 @@ include flow/late.mk
 include flow/handoff.mk
 include eco/eco1.mk
 include grade/grade.mk
+include doc/docs.mk

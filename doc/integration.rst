@@ -181,9 +181,9 @@ Insertion is the latest late arrival at any flop or SRAM clock pin, and the
 aimed 40 ps ahead of the mean flop arrival at SS, so that the macros' clock-to-
 output fits the read cycle:
 
-======================  ===================  ===================
+======================= ===================  ===================
 SRAM clock pin          SS arrival, lead     FF arrival, lead
-======================  ===================  ===================
+======================= ===================  ===================
 ``u_backend.u_ram_b0``  276.7, 30.4          160.0, 28.9
 ``u_backend.u_ram_b1``  282.1, 25.0          163.6, 25.3
 ``u_session.u_ram_s00`` 273.9, 33.2          159.3, 29.6
@@ -202,7 +202,7 @@ SRAM clock pin          SS arrival, lead     FF arrival, lead
 ``u_tuple.u_ram_t21``   259.0, 48.1          143.3, 45.6
 ``u_tuple.u_ram_t30``   278.5, 28.6          153.9, 35.0
 ``u_tuple.u_ram_t31``   285.6, 21.5          159.4, 29.5
-======================  ===================  ===================
+======================= ===================  ===================
 
 All figures at the SRAM clock pins are estimates, since the SRAM views have a
 typical corner only. Hold at FF by path class, the same in function and shift

@@ -67,7 +67,7 @@ hold-1   ECO on OpenROAD's extraction, margin 2 ps    4,788    6.82%        +5.3
 hold-2   input flops clocked 15 ps ahead of the mean  5,861    8.02%        +7.2        +90.6       no
 hold-3   hold repair with HB3 and HB4 only            4,074    7.35%        +4.8        +103.0      no
 hold-4   hold repair with HB2 to HB4                  3,839    6.36%        +5.3        +84.7       yes
-hold-5   no hold repair in the clock stage            stopped                                      no
+hold-5   no hold repair in the clock stage            stopped                                       no
 hold-6   clock-stage hold margin 5 ps instead of 10   3,725    6.15%        +5.0        +103.8      yes
 hold-7   clock-stage hold margin 0 ps                 3,722    6.15%        +5.4        +99.9       no
 =======  ===========================================  =======  ===========  ==========  ==========  =========

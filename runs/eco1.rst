@@ -68,6 +68,11 @@ cells_moved     0       0
 nets_rerouted   7       7              the seven nets named above
 ==============  ======  =============  ==================================
 
+The targets of 4 added and 13 removed count fillers, but the frozen figures of
+the sign-off command leave fillers out. As sign-off counts them, the change
+added 2 cells and removed none, so the targets allowed two and thirteen more
+cells than the change needed.
+
 The frozen check compares the ECO's DEF with the Release 1.0 DEF and keeps
 ports, pins, pin order, outline, clock tree and placement::
 
@@ -137,7 +142,9 @@ into runs/signoff.csv and gave::
     PASS  slack        36 of 36 items passed (setup +0.10381 ns at SS, hold +0.0048 ns at FF)
     PASS  ir           2 of 2 items passed   (1.1386 % VDD, 1.8986 % VSS)
     PASS  mutants      2 of 2 items passed   (29 of 30, and 19 of 20 in control)
-    PASS  goals        9 of 9 items passed   (cells_added 2, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 7) Equivalence proves the ECO netlist against the patched RTL
+    PASS  goals        9 of 9 items passed   (cells_added 2, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 7)
+
+Equivalence proves the ECO netlist against the patched RTL
 resynthesized (``files.synth``), and the rtl check against the patched RTL
 itself.
 

@@ -35,7 +35,7 @@ hold-6      GDS and views     +103.8    0         +5.0       1         0    4,59
 hold-7      GDS               +99.9     0         +5.4       2         0    4,590     28,038  636887a  Hold closure
 route-1     GDS and views     +90.7     0         +5.2       100       0    4,593     28,041  636887a  Hold closure
 signoff-5   SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  9a96eb8  Sign-off
-release-1  SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  0055026  Sign-off
+release-1   SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  0055026  Sign-off
 hold-8      GDS               +103.8    0         +9.4       1         0    4,630     28,570  0055026  Hold closure
 eco1-1      SIGNOFF FAIL      +103.8    0         +4.8       1         0    4,592     28,043  a89187d  Release 1.1 ECO
 eco1-2      SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,043  41d1aed  Release 1.1 ECO

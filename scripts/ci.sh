@@ -22,6 +22,10 @@ step() {
   fi
 }
 
+# DOCUMENTS
+step docs make docs-check
+step docs-bad make docs-check-bad
+
 # FUNCTION
 step function signoff run signoff/cft.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step eco1-source make eco1-source
