@@ -98,3 +98,43 @@ Second review
      - medium
      - The payload stages have no reset, and ``pay_out`` equals ``pay_in`` two cycles earlier in every cycle.
      - Payload checker in every bench run, ``test=core_reset``
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The section of the plan on the 1.2 GHz grade (Gannett-CFT plan, section "Speed grade: 1.2 GHz") and the grade's limits were given, with the requirements and the released design's documents, to one reviewer who had no part in them. Four faults were shown, none high. A bench check that does not run at the grade's period was found as well, and the last row keeps it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The reset values give other times at 833 ps. ``TICK`` resets to 0x0FCB93, a tick of 265.0 M cycles, which is 0.250 s at 943 ps but 0.221 s at 833 ps, and the default ``TIMEOUT`` of 120 ticks falls from 30.0 to 26.5 s. The 16 ns reset is 19.2 ``clk`` cycles, not 17. The reset values are fixed in the locked model and bench.
+     - medium
+     - The reset values stay. The grade's interface gives the tick, the timeout and the reset length at 833 ps, and ``TICK`` 0x11E377 for a tick of 0.25 s (Gannett-CFT interface, 1.2 GHz grade).
+     - ``test=ageing``, ``test=core_reset`` and ``test=both_resets`` of the locked bench at 833 ps in the grade's sign-off (bench check), and the grade's interface table checked against the model's reset values
+   * - G2
+     - The grade would still be timed and repaired at 943 ps. The function-mode SDC sets the period to 943 ps and derives the ``rst_n`` and crossing bounds from it. Sign-off's sdc check then fails against the 833 ps limit, the power workload runs 13% off the SDC period, and the flow never works on the register class. Editing that SDC in place breaks the byte-for-byte rebuild of Releases 1.0 and 1.1.
+     - medium
+     - The grade has its own function-mode SDC at 833 ps, and every bound derived from the period follows it.
+     - The grade's sign-off at 833 ps (sdc, constrained, slack, power), and Releases 1.0 and 1.1 rebuilt byte for byte in the same ``make signoff``
+   * - G3
+     - The plan's example of an RTL fallback broke ``SNAPSHOT``. A counter split into halves with a registered carry, at 0x0000_FFFF with an event at edge E and a ``SNAPSHOT`` at E+1, captures 0x0000_0000 instead of 0x0001_0000. The locked bench reads the counters only after traffic stops and would likely miss it.
+     - medium
+     - The example is replaced. An RTL change must keep the cycle behaviour at the ports and registers, ``SNAPSHOT`` included, which a carry-select increment that completes in one cycle does.
+     - No counter was changed for the grade, so no ``SNAPSHOT`` test after a low-half wrap is needed
+   * - G4
+     - The grade placed SLVT where the released plan did not allow it (only S4, S5 and the Feistel), although its worst paths are the counters in ``u_regs``. The planned Feistel budget of about 850 ps also exceeds 833 ps, while the grade claimed that only the register class misses.
+     - low
+     - SLVT goes wherever a path class needs it, within 32% of cells. The budgets are restated from measured slacks (Feistel to the backend-map address 819 ps, +14 ps at 833 ps).
+     - Own checks of the grade (SLVT share), and setup by path class at SS from the clock report of the grade
+   * - note
+     - The locked bench checks the AHB access times only for a ``clk`` period of 0.933 to 0.953 ns, so at 833 ps that check does not run.
+     - not rated
+     - The grade's bench adds the check at 833 ps, with the windows given in the grade's interface, as a patch that only adds lines.
+     - The grade's bench patch, which adds the access-time check at 833 ps (Gannett-CFT verification, 1.2 GHz grade)

@@ -371,3 +371,44 @@ Headers are processed in acceptance order, and each sees every table write of ev
 - Age sweep against headers: the sweep never delays a header, and a header that uses a session in the cycle the sweep marks it still sees the session as the timeout rule gives it.
 - Accesses during reset and during the start-up sweep: as in Resets above.
 - Two AHB transfers never overlap, since the slave completes one before it takes the next.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (``cft_1200``) is the same block with ``clk`` at 0.833 ns. Its ports, registers, reset values and verdicts are those of Release 1.1, ``hclk`` stays at 500 MHz, and every figure that this note gives in ``clk`` cycles holds for the grade as well. A figure given in time changes with the period.
+
+.. list-table:: Figures in time
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.0 and 1.1, ``clk`` at 0.943 ns
+     - Grade, ``clk`` at 0.833 ns
+   * - Core clock
+     - 1.06 GHz
+     - 1.2 GHz
+   * - Throughput at one header every two cycles
+     - 530.2 M headers/s
+     - 600.2 M headers/s
+   * - Header to verdict, 9 cycles
+     - 8.5 ns
+     - 7.5 ns
+   * - Payload bus, 2 cycles
+     - 1.9 ns
+     - 1.7 ns
+   * - Tick at the reset value of ``TICK`` (0x0FCB93, 265.0 M cycles)
+     - 0.250 s
+     - 0.221 s
+   * - Idle timeout at the reset values (``TIMEOUT`` 120 ticks)
+     - 30.0 s
+     - 26.5 s
+   * - ``TICK`` for a tick of 0.25 s
+     - 0x0FCB93
+     - 0x11E377
+   * - Minimum reset length, 16 ns
+     - 17 ``clk`` cycles, 8 ``hclk`` cycles
+     - 19.2 ``clk`` cycles, 8 ``hclk`` cycles
+
+After a core reset the grade therefore ticks every 0.221 s, and the idle timeout of 120 ticks lasts 26.5 s, until software writes ``TICK`` and ``TIMEOUT``. With ``TICK`` at 0x11E377 a tick lasts 300,120,064 cycles, which is 0.250 s at 0.833 ns. The 16 ns reset is still eight ``hclk`` cycles, and the core still finishes a request that a fabric reset cut short well inside it (about 12 ``clk`` cycles, 10.0 ns).
+
+At 0.833 ns a register access takes 7 to 8 ``hclk`` cycles from its address phase to the end of its data phase, and a map access 8 to 10.
