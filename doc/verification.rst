@@ -224,6 +224,80 @@ With the Release 1.0 model as well, which expects those zeros, only the field ch
 
 The sign-off checks of the ECO configuration pass. The bench passes all twelve runs. Coverage reaches 100% of lines (485) and 230 of 231 branches, where the one left is the ``test_mode`` arm of the core reset select. The mutants are caught at 29 of 30 (26 needed) and 19 of 20 in control logic (14 needed). The two survivors are the two of Release 1.0 above, the bridge's request term and the load enable of the verdict's setting field. The draw put no mutant in the new gating of the verdict formatter. In a copy of the ECO sources we changed that gating by hand, in five ways (the fields moved from NO_BACKEND to DISABLED, DISABLED or TRUNCATED given them as well, the fields kept for every code, and bits 59:33 kept for NO_BACKEND), and ``test=no_backend`` failed on each.
 
+1.2 GHz grade
+-------------
+
+The grade runs the Release 1.1 bench, all twelve runs, with ``clk`` at 0.833 ns. The locked bench checks the AHB access times only for a ``clk`` period between 0.933 and 0.953 ns, so the grade's bench patch adds the same check for a period between 0.825 and 0.841 ns. The patch only adds lines to the bench. It applies to a transfer on its own, as the locked check does, once ``STATUS.core_ready`` has read 1, and it reports through the bench's mismatch path.
+
+We derived the windows from the bridge's handshake (Gannett-CFT plan, Clocks, resets and crossings). Take the address phase to end at ``hclk`` edge A. The slave raises ``req`` at A + 1, the core sees it through two flops and takes the request one ``clk`` edge later, and a register access raises ``ack`` at the next edge. ``ack`` therefore rises 3 to 4 core cycles after A + 1 (2.50 to 3.33 ns), which always falls between edges A + 2 and A + 3. The fabric half sees ``ack`` through two flops and raises ``hreadyout`` one edge later, so a register access takes exactly 7 cycles. A map access waits for the next odd core edge and for the map's own acknowledge, so its ``ack`` rises 3 or 4 core cycles later, 5.00 to 6.66 ns after A + 1. That is on either side of edge A + 4, so a map access takes 8 or 9 cycles.
+
+These figures hold when the bridge is idle at the address phase. The fabric half starts no new request until it sees ``ack`` low again. ``req`` falls one edge before the previous access ends, and ``ack`` follows 1.67 to 2.50 ns later, so an address phase in the cycle right after that end can wait one cycle more. That gives the windows of the check below. Their union is the window that the interface gives for the grade (Gannett-CFT interface, 1.2 GHz grade). The bench runs without path delays, and the register window keeps at least 0.5 ns of margin at both ends for the delays of the crossing in silicon.
+
+.. list-table:: Access-time windows at 0.833 ns, in ``hclk`` cycles from the address phase to the end of the data phase
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Address phase of the transfer
+     - Register
+     - Map word
+   * - Any later cycle, with the bridge idle
+     - 7
+     - 8 to 9
+   * - In the cycle right after the previous core access ended
+     - 7 to 8
+     - 8 to 10
+
+The design review gave 7 and 8 or 9 at 833 ps. That holds for an idle bridge, and the second row adds the cycle of the handshake's return.
+
+We ran the grade's sign-off bench check on the grade's sources, with the seeds of the design description, and all twelve runs passed in 38 s. We also ran the twelve runs at seeds 1 to 60 (720 runs) with the grade's bench. The only failures were three ``test=collide`` runs (seeds 11, 22 and 54), where the bench's own stimulus check found that a directed header did not reach its intended case. At 0.943 ns the same run fails that way at seeds 34 and 40, so the cause is in the stimulus and not in the period. To see the access times themselves, a scratch copy of the bench printed every one in 576 runs at 0.833 ns (all twelve tests at seeds 1 to 12, and nine of them at seeds 13 to 60). The phase of ``hclk`` against ``clk`` moves by 334 ps every ``hclk`` cycle, so every run passes through all phases.
+
+.. list-table:: Access times seen in 576 runs at 0.833 ns
+   :header-rows: 1
+   :widths: 46 18 12 12 12
+
+   * - Transfer
+     - Accesses
+     - 7
+     - 8
+     - 9
+   * - Register, on its own, bridge idle
+     - 51,462
+     - 51,462
+     - 0
+     - 0
+   * - Map word, on its own, bridge idle
+     - 110,345
+     - 0
+     - 46,706
+     - 63,639
+   * - Register right after a core access, behind a ``STATUS`` read
+     - 60
+     - 32
+     - 28
+     - 0
+
+No locked run issues a transfer on its own in the cycle right after a core access ends, so the second row of the windows is not reached by the check. The extra cycle was seen only on register accesses queued behind a zero-wait ``STATUS`` read, which are not on their own.
+
+To see the check fail, we applied two faulty RTL changes on top of the grade's sources, each in a copy of its own, and ran ``test=ahb`` (seed 6) at 0.833 ns under sign-off. ``make grade-bench-bad`` repeats this and succeeds only when each run fails with its message.
+
+- ``bridge_slow_ack`` adds one ``hclk`` flop behind the acknowledge synchronizer, so every core access takes one cycle more. Every register access on its own then fails, and the run stops before its first map access.
+- ``map_done_late`` completes a map access two core cycles after the map's acknowledge, one slot late, and leaves register accesses as they are. A map access then takes 9 or 10 cycles, and the first one at 10 fails.
+
+::
+
+  bridge_slow_ack:
+  MISMATCH 280000 ps cycle 336: register access to 008 took 8 hclk cycles at clk 0.833 ns, not 7
+  MISMATCH 298000 ps cycle 358: register access to 00c took 8 hclk cycles at clk 0.833 ns, not 7
+  MISMATCH 318000 ps cycle 382: register access to 010 took 9 hclk cycles at clk 0.833 ns, not 7
+  BENCH FAIL ahb: 3 mismatches
+  map_done_late:
+  MISMATCH 3328000 ps cycle 3995: map access to 800 took 10 hclk cycles at clk 0.833 ns, not 8 to 9
+  BENCH FAIL ahb: 1 mismatches
+
+Without the grade's bench patch, the run with the slow acknowledge passes. With the slow acknowledge, the window of 7 to 8 and 8 to 10 alone would have passed 28 of the 197 register accesses and 69 of the 74 map accesses of that run.
+
+We did not run the grade's netlist runs, coverage or mutants with the new check. The check is silent at 0.943 ns, so the Release 1.1 results above stand.
+
 Not covered
 -----------
 
