@@ -411,4 +411,4 @@ The 1.2 GHz grade (``cft_1200``) is the same block with ``clk`` at 0.833 ns. Its
 
 After a core reset the grade therefore ticks every 0.221 s, and the idle timeout of 120 ticks lasts 26.5 s, until software writes ``TICK`` and ``TIMEOUT``. With ``TICK`` at 0x11E377 a tick lasts 300,120,064 cycles, which is 0.250 s at 0.833 ns. The 16 ns reset is still eight ``hclk`` cycles, and the core still finishes a request that a fabric reset cut short well inside it (about 12 ``clk`` cycles, 10.0 ns).
 
-At 0.833 ns a register access takes 7 to 8 ``hclk`` cycles from its address phase to the end of its data phase, and a map access 8 to 10.
+At 0.833 ns an AHB transfer on its own takes, from its address phase to the end of its data phase, 7 ``hclk`` cycles for a register and 8 or 9 for a map word while the bridge is idle. A transfer whose address phase comes in the cycle right after the previous core access ended can wait one cycle more, until the bridge sees that access's acknowledge fall, so the windows are 7 to 8 and 8 to 10 in that cycle.

@@ -165,10 +165,11 @@ xprop-sim-bad:
 
 # SIGN-OFF
 # Everything again from a clean build, then the sign-off command and the
-# project's own scripts, first on the released layout and then on its ECO.
+# project's own scripts, on the released layout, on its ECO and on the 1.2 GHz
+# grade.
 # Every step runs, and any failure fails the target.
 signoff:
-	$(MAKE) clean
+	$(MAKE) clean grade-clean
 	$(MAKE) gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
@@ -178,6 +179,9 @@ signoff:
 	$(MAKE) --no-print-directory eco1-views || exit 1; \
 	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory grade-views || exit 1; \
+	signoff run signoff/cft_1200.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 # PICTURES OF THE ROUTED DESIGN

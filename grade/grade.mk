@@ -16,7 +16,7 @@ GRADE_KEPT_FLOORPLAN := $(GRADE_BUILD)/kept_floorplan.def
 include tools/grade.mk
 
 .PHONY: grade-source grade-flow grade-views grade-checks grade-equivalence grade-early grade-check-floorplan \
-    grade-baseline
+    grade-baseline grade-clean
 
 # The inner make runs the common rules with the grade's folder and inputs.
 ifneq ($(BUILD),$(GRADE_BUILD))
@@ -37,6 +37,8 @@ $(GRADE_SRC)/patched: $(GRADE_PATCHES) $(RTL_FILES) $(BENCH_SOURCES)
 	touch $@
 
 grade-source: $(GRADE_SRC)/patched
+
+include grade/bench.mk
 
 # The released floorplan without its cells and nets: die, rows, tracks, pins
 # and macros.
@@ -85,6 +87,9 @@ grade-checks: grade-source
 	$(GRADE_MAKE) equivalence EQUIVALENCE_NETLIST=$(GRADE_BUILD)/final/$(DESIGN).v \
 	    EQUIVALENCE_DIR=$(GRADE_BUILD)/final/equivalence || status=1; \
 	exit $$status
+
+grade-clean:
+	rm -rf $(GRADE_BUILD)
 
 else
 export FLOW_KEPT_FLOORPLAN

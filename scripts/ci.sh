@@ -30,6 +30,9 @@ step docs-bad make docs-check-bad
 step function signoff run signoff/cft.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step eco1-source make eco1-source
 step eco1-function signoff run signoff/cft_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_function
+step grade-source make grade-source
+step grade-function signoff run signoff/cft_1200.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_grade_function
+step grade-bench-bad make grade-bench-bad
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
@@ -37,6 +40,13 @@ step floorplan-check make check-floorplan
 step floorplan-check-bad make check-floorplan-bad
 step equivalence make equivalence
 step early make early
+
+# 1.2 GHZ GRADE THROUGH GLOBAL PLACEMENT
+# It starts from the released floorplan that the steps above built.
+step grade-flow make grade-flow
+step grade-floorplan-check make grade-check-floorplan
+step grade-equivalence make grade-equivalence
+step grade-early make grade-early
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
