@@ -15,11 +15,15 @@ set block [ord::get_db_block]
 set kept_def $::env(FLOW_KEPT_FLOORPLAN)
 read_def -floorplan_initialize $kept_def
 
+# The pins are the chip's, so they are fixed. The placer lets pins that are
+# only placed float along their edge, and it drew the payload and port cells
+# of the grade far from the pins that they serve.
 set unplaced {}
 foreach bterm [$block getBTerms] {
     set placed 0
     foreach bpin [$bterm getBPins] {
         if {[$bpin getPlacementStatus] ne "NONE"} {
+            $bpin setPlacementStatus FIRM
             set placed 1
         }
     }
