@@ -31,6 +31,11 @@ set macros_per_net 3
 set hold_margin 5
 set hold_buffer_percent 10
 
+# A speed grade may aim its tree otherwise.
+if {[info exists ::env(FLOW_LATE_SETTINGS)]} {
+    source $::env(FLOW_LATE_SETTINGS)
+}
+
 # Midway between early and late clock arrival at each pin, in one scene. A pin
 # without an arrival of the clock stops the stage, since a tree aimed at a mean
 # that leaves it out would be wrong for it.

@@ -5,7 +5,8 @@ FINAL := $(BUILD)/final
 PYTHON_EXE ?= python3
 PLATFORM_DIR := $(shell tclsh scripts/layout_files.tcl platform)
 MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_256x32.v
-LATE_INPUTS := $(FLOW_COMMON) flow/scenes.tcl flow/extract.tcl $(CONSTRAINTS) tools/late.mk
+LATE_SETTINGS ?=
+LATE_INPUTS := $(FLOW_COMMON) flow/scenes.tcl flow/extract.tcl $(CONSTRAINTS) tools/late.mk $(LATE_SETTINGS)
 
 include tools/late.mk
 

@@ -23,7 +23,8 @@ ifneq ($(BUILD),$(GRADE_BUILD))
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_SDC) \
     RTL_FILES="$(GRADE_RTL_FILES)" FLOORPLAN_SCRIPT=flow/floorplan_kept.tcl \
-    FLOORPLAN_INPUTS=$(GRADE_KEPT_FLOORPLAN) FLOW_KEPT_FLOORPLAN=$(GRADE_KEPT_FLOORPLAN)
+    FLOORPLAN_INPUTS=$(GRADE_KEPT_FLOORPLAN) FLOW_KEPT_FLOORPLAN=$(GRADE_KEPT_FLOORPLAN) \
+    LATE_SETTINGS=grade/layout_settings.tcl
 
 # PATCHED SOURCES
 # ECO patches first, in name order, then the grade's.
@@ -93,4 +94,5 @@ grade-clean:
 
 else
 export FLOW_KEPT_FLOORPLAN
+export FLOW_LATE_SETTINGS = $(LATE_SETTINGS)
 endif
