@@ -354,3 +354,69 @@ Budgets
 - Feistel to backend address (S5): two rounds with masking (about 500 ps), the index select and the AHB address mux (60 ps), 60 ps of wire and 50 ps setup. This is the tightest planned path.
 - Hold buffers stay under 10% of cell area. The plan counted about 1,000 on register-driven SRAM inputs and one for every four flops on shift paths. The released layout has 3,725 on 6.15% of the cell area: 2,004 on the port inputs, whose hold counts from the mean clock arrival with the early derate against the capturing flop's late arrival, 1,325 on shift paths, 34 on SRAM inputs and 362 on other register paths. Hold repair uses the delay cells ``HB2xp67`` to ``HB4xp67`` with 5 ps of margin at the clock tree and global route and 2 ps in the ECO, which is timed on sign-off's extraction (run record Hold closure and routing congestion).
 - Vt: LVT throughout, SLVT only where the S4 and S5 paths need it, at most 32% of cells.
+
+Speed grade: 1.2 GHz
+--------------------
+
+The grade ``cft_1200`` runs ``clk`` at 833 ps (1.2 GHz), so that one header every two cycles carries 600.2 M headers/s, above the 595.2 M of 400GbE at 64-byte frames. It keeps the function and cycle behaviour of Release 1.1 at every port and register, the outline, pins, pin order, macro rows and layers of Release 1.0, and every other clock, mode, corner, uncertainty and port budget. Figures that the interface gives in time change with the period (Gannett-CFT interface, 1.2 GHz grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - Grade
+   * - ``clk`` in ``func``
+     - 0.943 ns
+     - 0.833 ns
+   * - Bound of the ``hclk`` to ``clk`` crossings and of ``rst_n``
+     - 943 ps
+     - 833 ps
+   * - Bound of the ``clk`` to ``hclk`` crossings
+     - 2,000 ps
+     - 2,000 ps
+   * - SRAM power at full rate, 256x64 and 256x32
+     - 3.0 and 2.0 mW
+     - 3.4 and 2.3 mW
+   * - Throughput goal
+     - 530 M headers/s
+     - 600 M headers/s
+
+The grade has its own function-mode constraints, which set the period that every bound above derives from. The shift-mode constraints are shared.
+
+We build the grade from the released floorplan. The die, rows, tracks, pins and macros are read from the Release 1.0 floorplan, and the pins are fixed there, since they are the chip's. Taps are placed again by the same rule. The tree is aimed 2 ps later than in Release 1.0 and takes a larger trim buffer, so that its edge flops land inside 280 to 320 ps after routing (run record 1.2 GHz grade).
+
+Timing at 833 ps inside the block, against the same port budgets, leaves 385 ps for the header inputs and ``hdr_ready``, 475 ps for the payload bus and 285 ps for the verdict, after the 28 ps of setup uncertainty. The released layout, timed at 833 ps, missed only in the register class, by 6.2 ps on a counter carry that synthesis had built for area at 943 ps. Synthesis at 833 ps from the start closes every class:
+
+.. list-table:: Setup by path class at SS (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Release 1.0 layout at 833 ps
+     - Grade
+   * - Register to register (counters, Feistel)
+     - -6.2
+     - +56.8
+   * - Register to SRAM (hash and Feistel to address)
+     - +14.0
+     - +68.7
+   * - SRAM to register (read and 4-way compare)
+     - +15.7
+     - +63.8
+   * - Port inputs
+     - +80.0
+     - +81.9
+   * - Port outputs
+     - +76.9
+     - +99.2
+   * - Payload stages
+     - +615.6
+     - +614.4
+
+- Session read cycle (S5): 833 ps less 28 ps uncertainty, 240 ps SRAM clock-to-output with derate, 25 ps setup and about 45 ps OCV, plus 40 ps from the early SRAM clock, leaves about 535 ps for the wires, the live check and the compares.
+- Feistel to backend address (S5): the released layout took 819 ps, 14 ps inside 833 ps. The grade's synthesis shortens it to keep about 70 ps.
+- Hold does not depend on the period. We budget up to 8% of cell area for hold buffers, since faster cells shorten the short paths.
+- Vt: LVT throughout and SLVT wherever a class needs it, at most 32% of cells. The rule of the released plan, SLVT on S4 and S5 only, does not hold for the grade.
+- Power rises with the clock to about 135 mW at TT, and the static IR drop stays within 3% per rail with the SRAMs at their grade power.

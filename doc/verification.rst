@@ -296,7 +296,7 @@ To see the check fail, we applied two faulty RTL changes on top of the grade's s
 
 Without the grade's bench patch, the run with the slow acknowledge passes. With the slow acknowledge, the window of 7 to 8 and 8 to 10 alone would have passed 28 of the 197 register accesses and 69 of the 74 map accesses of that run.
 
-We did not run the grade's netlist runs, coverage or mutants with the new check. The check is silent at 0.943 ns, so the Release 1.1 results above stand.
+The grade's sign-off (run ``grade-4``) ran the twelve runs on RTL, on the synthesized and on the routed netlist, coverage and mutants with the new check, and all passed: 24 of 24 netlist runs, 100% of lines and 99.6% of branches, 29 of 30 mutants and 19 of 20 in control, with the two survivors of Release 1.1. The check is silent at 0.943 ns, so the Release 1.1 results above stand.
 
 Not covered
 -----------

@@ -40,6 +40,11 @@ hold-8      GDS               +103.8    0         +9.4       1         0    4,63
 eco1-1      SIGNOFF FAIL      +103.8    0         +4.8       1         0    4,592     28,043  a89187d  Release 1.1 ECO
 eco1-2      SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,043  41d1aed  Release 1.1 ECO
 release-2   SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,043  2113a59  Release 1.1 ECO
+grade-base  timing at 833 ps  -6.2      -8.0      n/a        n/a       n/a  4,592     28,041  e43ea77  1.2 GHz grade
+grade-1     SIGNOFF FAIL      +53.1     0         +7.6       314       0    4,597     28,374  e43ea77  1.2 GHz grade
+grade-2     GDS and views     +43.7     0         +7.0       1         0    4,629     28,783  4946bc9  1.2 GHz grade
+grade-3     GDS and views     +57.5     0         +7.1       3         0    4,597     28,339  4946bc9  1.2 GHz grade
+grade-4     SIGNOFF PASS      +56.8     0         +7.1       2         0    4,616     28,573  a406bac  1.2 GHz grade
 ==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -73,3 +78,14 @@ runs/signoff.csv yet, and ``eco1-2`` is the same layout with ``--record``.
 2113a59 with an empty build folder. Its row gives the ECO layout. Release 1.0's
 layout in that run equals ``release-1`` byte for byte. Their
 overflow is the edge of Release 1.0 that the ECO's global route left as it was.
+
+The ``grade-`` runs are the 1.2 GHz grade ``cft_1200`` at 833 ps (run record
+1.2 GHz grade). ``grade-base`` is the routed layout of ``release-1`` timed
+against the grade's constraints at SS, with no layout work. ``grade-1`` to
+``grade-4`` are the whole flow of the grade from synthesis, each in a build
+folder of its own. ``grade-1`` passed every sign-off check but its record, since
+the configuration had no row in runs/signoff.csv yet. ``grade-3`` is the commit
+named with the tree aimed at 275 ps and no trim buffer, a trial that the own
+clock report failed. ``grade-4`` was signed off with ``--record``, which wrote
+the grade's rows of runs/signoff.csv. WNS there is setup at SS in function mode
+at 833 ps.

@@ -15,6 +15,22 @@ cft,synth_cells,21382
 cft,throughput_mhps,530.223
 cft,timed_endpoints,39979
 cft,wire_length_um,346168
+cft_1200,bench_headers_per_kcycle,500
+cft_1200,bench_latency_cycles,9
+cft_1200,cell_area_um2,4615.55
+cft_1200,core_area_um2,24306
+cft_1200,die_area_um2,24998.6
+cft_1200,excepted_endpoints,14960
+cft_1200,exceptions,9
+cft_1200,hold_slack_ns,0.007143
+cft_1200,max_delays_ns,12.833
+cft_1200,period_ns,0.833
+cft_1200,power_mw,131.84
+cft_1200,setup_slack_ns,0.056837
+cft_1200,synth_cells,21495
+cft_1200,throughput_mhps,600.24
+cft_1200,timed_endpoints,39974
+cft_1200,wire_length_um,334747
 cft_eco1,bench_headers_per_kcycle,500
 cft_eco1,bench_latency_cycles,9
 cft_eco1,cell_area_um2,4591.99
