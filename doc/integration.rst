@@ -31,6 +31,65 @@ A top that was built with Release 1.0 needs no change of floorplan, routing or
 constraints to take Release 1.1. Its verdict consumer must expect the new fields
 in NO_BACKEND verdicts.
 
+1.2 GHz grade
+-------------
+
+The grade ``cft_1200`` is the Release 1.1 function with ``clk`` at 833 ps
+(1.2 GHz) in the same slot (Gannett-CFT plan, Speed grade: 1.2 GHz).
+``make grade-views`` writes its views into ``build/cft_1200/final/`` under the
+names of the table below. It is a new layout, not an ECO, so every view but
+the abstract differs in content from Release 1.0. For the chip:
+
+- ``cft.lef`` is the same file as Release 1.0's, byte for byte, and sign-off's frozen check holds ports, pin shapes, pin order and outline against the Release 1.0 DEF. The chip's floorplan, routing to the pins and power connection do not change.
+- ``cft_func.sdc`` times ``clk`` at 833 ps. The crossings from ``hclk`` to ``clk`` and the ``rst_n`` pin are bounded at 833 ps. ``hclk``, shift mode and every port budget in picoseconds are those of Release 1.0, so the neighbours' budgets stand as they are.
+- The Liberty views carry the grade's arcs and clock arrivals. A top that takes the grade must time its ``clk`` at 833 ps or less and must read these views, not Release 1.0's.
+- The verdict function is that of Release 1.1, and every figure in ``clk`` cycles is unchanged. Figures in time change with the period (Gannett-CFT interface, 1.2 GHz grade).
+
+Each port's budget counts from the grade's mean clock arrival, and its edge
+registers stand in the same window of 280 to 320 ps at SS:
+
+==============  =======  ==================  ==================  ==================
+Edge group      Flops    SS (ps)             TT (ps)             FF (ps)
+==============  =======  ==================  ==================  ==================
+Header in       530      308.7 to 311.7      233.3 to 236.4      191.0 to 194.6
+``hdr_ready``   1        309.4               235.4               193.8
+Payload in      576      305.2 to 314.5      232.6 to 239.2      191.6 to 198.1
+Payload out     576      305.2 to 314.6      232.6 to 239.4      191.6 to 198.1
+Verdict         97       308.6 to 310.5      235.1 to 237.2      193.8 to 196.2
+AHB in          49       307.6 to 309.2      230.5 to 232.1      186.9 to 188.5
+AHB out         36       308.1 to 309.2      231.1 to 232.1      187.6 to 188.5
+==============  =======  ==================  ==================  ==================
+
+=========================  ==============  ==============  ==============
+Tree                       SS (ps)         TT (ps)         FF (ps)
+=========================  ==============  ==============  ==============
+``clk`` mean flop arrival  310.8           236.1           194.1
+``clk`` insertion          343.1           260.6           214.8
+``clk`` skew               67.0            61.3            57.8
+``hclk`` mean arrival      308.4           231.4           187.8
+``hclk`` insertion         328.4           246.3           199.9
+``hclk`` skew              1.6             1.6             1.6
+=========================  ==============  ==============  ==============
+
+Hold at FF inside the grade is +7.1 ps, against +4.8 ps in Release 1.0, so
+the margin that flat timing at the chip may take is a little wider. The SRAM
+clock pins lead the mean flop arrival by 8.5 to 60.4 ps at SS and 10.5 to
+52.4 ps at FF, on the macros' typical-only view (estimates).
+
+=========================================  ==================================
+Figure (TT, workload of the bench)         Value
+=========================================  ==================================
+Power                                      131.8 mW
+of which the SRAMs                         111.2 mW (estimate)
+Static IR drop, ``VDD``                    1.70% (11.9 mV of 0.7 V)
+Static IR drop, ``VSS``                    2.39% (16.7 mV)
+=========================================  ==================================
+
+The SRAM figure adds 3.4 mW for each 256x64 macro and 2.3 mW for each 256x32
+macro, the specification's full-rate figures at 833 ps, to the macros' own
+typical power. The chip's grid must reach every M9 strap of the block as for
+Release 1.0, and its own drop adds to the block's.
+
 Hand-off views
 --------------
 

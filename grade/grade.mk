@@ -16,7 +16,7 @@ GRADE_KEPT_FLOORPLAN := $(GRADE_BUILD)/kept_floorplan.def
 include tools/grade.mk
 
 .PHONY: grade-source grade-flow grade-views grade-checks grade-equivalence grade-early grade-check-floorplan \
-    grade-baseline grade-clean
+    grade-baseline grade-clean grade-picture
 
 # The inner make runs the common rules with the grade's folder and inputs.
 ifneq ($(BUILD),$(GRADE_BUILD))
@@ -88,6 +88,11 @@ grade-checks: grade-source
 	$(GRADE_MAKE) equivalence EQUIVALENCE_NETLIST=$(GRADE_BUILD)/final/$(DESIGN).v \
 	    EQUIVALENCE_DIR=$(GRADE_BUILD)/final/equivalence || status=1; \
 	exit $$status
+
+# ROUTED PICTURE
+grade-picture: $(GRADE_BUILD)/final/$(DESIGN).def
+	PICTURE_VIEW=routed PICTURE_DEF=$< PICTURE_PNG=runs/layout_cft_1200_routed.png PICTURE_WIDTH=600 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(GRADE_BUILD)/final/picture.log 2>&1
 
 grade-clean:
 	rm -rf $(GRADE_BUILD)
