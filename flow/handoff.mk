@@ -9,7 +9,7 @@ BAD_DIR := $(HANDOFF_DIR)/bad
 .PHONY: read-back pin-table read-back-bad read-back-bad-lef read-back-bad-liberty
 
 read-back:
-	$(READ_BACK) --final $(FINAL) --out $(HANDOFF_DIR)/read_back
+	$(READ_BACK) --final $(FINAL) --func-sdc $(FUNC_SDC) --out $(HANDOFF_DIR)/read_back
 
 # The pin, supply and scan tables of the integration notes, from the DEF.
 pin-table:

@@ -46,6 +46,8 @@ def parse_arguments():
     parser.add_argument("--lef", help="abstract to read instead of the built one")
     parser.add_argument("--liberty", help="Liberty view to read instead of the built one, at every corner named")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
+    parser.add_argument("--func-sdc", default="constraints/cft_func.sdc", help="the project's function-mode constraints")
+    parser.add_argument("--shift-sdc", default="constraints/cft_shift.sdc", help="the project's shift-mode constraints")
     parser.add_argument("--parts", nargs="+", default=["layout", "timing", "constraints"],
                         choices=("layout", "timing", "constraints"))
     return parser.parse_args()
@@ -393,7 +395,8 @@ def main():
             compare_timing(report, corner, view, routed)
 
     for mode in ("func", "shift") if "constraints" in args.parts else []:
-        sources = {"own": pathlib.Path("constraints") / f"cft_{mode}.sdc", "timed": final / f"cft_{mode}.sdc"}
+        own = args.func_sdc if mode == "func" else args.shift_sdc
+        sources = {"own": pathlib.Path(own), "timed": final / f"cft_{mode}.sdc"}
         if not require_files(report, [*sources.values(), final / "cft.v", final / "cft.spef"]):
             continue
         facts = {side: run_session(report, "sta", f"constraints_{mode}_{side}", out, {
