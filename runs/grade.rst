@@ -144,6 +144,16 @@ mode, the own checks, the hold-buffer report, the scan shift of all 16 chains,
 the four-state simulation of the grade's RTL and the equivalence of the routed
 netlist to the grade's RTL.
 
+The grade's table in the interface (Gannett-CFT interface, 1.2 GHz grade) was
+checked against the reset values of the model and the RTL, ``TICK``
+0x0FCB93 and ``TIMEOUT`` 120, from which its times at 833 ps follow.
+
+``make read-back`` on the grade's views, with its own constraints at 833 ps,
+matched 175 of 177 items. The two others are the hold of a rising ``hsel`` at
+TT and FF, which the views give 3.7 and 4.3 ps stricter than the routed
+timing, the same safe-side difference as in Release 1.0 (8.5 to 14.3 ps
+there).
+
 The first whole sign-off, on ``grade-1``, failed only its record check, since
 the configuration had no row yet, and two runs on ``grade-1`` and ``grade-2``
 with ``--record`` were stopped once a later layout had replaced them.
