@@ -45,6 +45,7 @@ grade-1     SIGNOFF FAIL      +53.1     0         +7.6       314       0    4,59
 grade-2     GDS and views     +43.7     0         +7.0       1         0    4,629     28,783  4946bc9  1.2 GHz grade
 grade-3     GDS and views     +57.5     0         +7.1       3         0    4,597     28,339  4946bc9  1.2 GHz grade
 grade-4     SIGNOFF PASS      +56.8     0         +7.1       2         0    4,616     28,573  a406bac  1.2 GHz grade
+release-3   SIGNOFF PASS      +56.8     0         +7.1       2         0    4,616     28,573  c3efcf1  Sign-off
 ==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -89,3 +90,9 @@ named with the tree aimed at 275 ps and no trim buffer, a trial that the own
 clock report failed. ``grade-4`` was signed off with ``--record``, which wrote
 the grade's rows of runs/signoff.csv. WNS there is setup at SS in function mode
 at 833 ps.
+
+``release-3`` is the release run of Release 2.0: ``make signoff`` and then
+``signoff run --release`` on all three configurations in a fresh clone of commit
+c3efcf1 with an empty build folder. Its row gives the grade's layout, which
+equals ``grade-4`` byte for byte. Releases 1.0 and 1.1 in that run equal
+``release-2``.

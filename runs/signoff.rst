@@ -150,3 +150,39 @@ those of ``eco1-2``. The record check passed on both configurations against
 runs/signoff.csv. This is the run of Release 1.1.
 
 Not checked by these runs: the ``faults`` check has no planted fault of the project's own, and ``rebuilt`` has no committed view to compare. The hold margin of +4.8 ps at FF of the release run and every figure at the SRAM pins rest on the macros' typical-only view, so they are estimates.
+
+release-3
+---------
+
+The release run of Release 2.0 took a fresh clone of commit c3efcf1 with an
+empty build folder through ``make signoff`` (44.5 minutes), which rebuilt
+Release 1.0, signed it off, applied the ECO and signed that off, then built the
+1.2 GHz grade and signed it off, with every own script on the three layouts,
+and then through ``signoff run --release`` on the three configurations::
+
+    make signoff, cft:       SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff, cft_eco1:  SIGNOFF PASS cft_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200:  SIGNOFF PASS cft_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft:          SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    --release, cft_eco1:     SIGNOFF PASS cft_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft_1200:     SIGNOFF PASS cft_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    CLOCK PASS SS func, TT func, FF func, FF shift (all three layouts)
+    PASS  hold_buffers 3725 hold buffers, 6.15 % of cell area (Releases 1.0 and 1.1); 3607, 6.00 % (grade)
+    PASS  slvt         1.9 % of 28041 and 28043 cells (Releases 1.0 and 1.1); 3.3 % of 28573 (grade)
+    SCAN 0 of 16 chains failed (all three layouts)
+    XPROP 799 core and 377 fabric samples, 0 unknown (all three RTLs)
+    Equivalence of the routed netlists of the ECO and of the grade to their RTL: equivalent
+
+The DEF, netlist, LEF, SDC and Liberty views of Releases 1.0 and 1.1 equal
+those of ``release-2`` byte for byte, and their SPEF and GDS differ only in the
+date fields of their headers. The grade's DEF and netlist equal those of
+``grade-4``, and its LEF equals that of Release 1.0. The record check passed on
+the three configurations against runs/signoff.csv. This is the run of
+Release 2.0.
+
+Not checked by these runs: the ``faults`` check has no planted fault of the
+project's own, and ``rebuilt`` has no committed view to compare. The hold
+margins at FF (+4.8 ps in Releases 1.0 and 1.1, +7.1 ps in the grade) and every
+figure at the SRAM pins rest on the macros' typical-only view, so they are
+estimates. ``make read-back`` is not part of ``make signoff`` and was run on
+the grade's layout of ``grade-4`` only.
