@@ -1,74 +1,93 @@
 # Gannett-CFT
 
-Gannett-CFT is the connection-ID flow tracker of one 400GbE port of a QUIC-aware load balancer. It takes one 512-bit header slice every two core cycles, parses it down to the QUIC destination connection ID, recovers the server ID with a keyed four-round Feistel, looks the flow up in a 2,048-entry session table and a 2,048-entry tuple index, and sends a 96-bit verdict nine cycles later. A 32-bit AHB-Lite slave on the fabric clock carries the keys, the backend map and the counters, and a 576-bit payload bus passes straight through. It is one flat ASAP7 block, `cft`, at 1.06 GHz with 18 SRAM macros.
+Gannett-CFT is the connection-ID flow tracker of one 400GbE port of a QUIC-aware load balancer. It takes one 512-bit header slice every two core cycles, parses it down to the QUIC destination connection ID, recovers the server ID with a keyed four-round Feistel, looks the flow up in a 2,048-entry session table and a 2,048-entry tuple index, and sends a 96-bit verdict nine cycles later. A 32-bit AHB-Lite slave on the fabric clock carries the keys, the backend map and the counters, and a 576-bit payload bus passes straight through. It is one flat ASAP7 block, `cft`, with 18 SRAM macros, built at 1.06 GHz (Releases 1.0 and 1.1) and as a 1.2 GHz grade in the same slot (Release 2.0).
 
 <img src="doc/layout.png" width="300" alt="Floorplan of cft: macro rows, logic band, pin edges and clock tree">
 
-The picture is the routed design of the Release 1.0 run, drawn as a plan (the ECO of Release 1.1 adds two cells and changes nothing that it shows): the SRAM rows along the north and south edges (tuple pairs west, session pairs east, named where the macro is wide enough), the two backend macros at the east end of the logic band, the placed cells, the clock tree wiring and the pins (header and payload in on the west edge, payload out and verdict on the east edge, AHB and clocks north, scan south). runs/layout_routed.png shows the signal wiring too.
+The picture is the routed design of the Release 1.0 run, drawn as a plan: the SRAM rows along the north and south edges (tuple pairs west, session pairs east, named where the macro is wide enough), the two backend macros at the east end of the logic band, the placed cells, the clock tree wiring and the pins (header and payload in on the west edge, payload out and verdict on the east edge, AHB and clocks north, scan south). The ECO of Release 1.1 adds two cells and changes nothing that it shows, and the 1.2 GHz grade keeps the same outline, pins and macros. runs/layout_routed.png and runs/layout_cft_1200_routed.png show the signal wiring of Release 1.0 and of the grade.
+
+## Release 2.0
+
+Release 2.0 adds the 1.2 GHz grade `cft_1200`: the function of Release 1.1 with `clk` at 833 ps, which carries 600.2 M headers/s, above the 595.2 M of 400GbE at 64-byte frames. It keeps the cycle behaviour of Release 1.1 at every port and register, and the outline, pins, pin order, macro rows and layers of Release 1.0, so the chip's floorplan does not change. Its sources are the Release 1.1 sources with one bench patch of the grade (grade/bench.patch), which only adds the AHB access-time check at 833 ps. No RTL was changed. The grade has its own function-mode constraints (constraints/cft_1200_func.sdc), its own layout settings for the clock tree (grade/layout_settings.tcl), and builds from the Release 1.0 floorplan under build/cft_1200/ (run record 1.2 GHz grade). Releases 1.0 and 1.1 still rebuild byte for byte and sign off as before.
+
+Figures come from the release run of Release 2.0 (`release-3` in runs/runs.rst): a fresh clone of commit c3efcf1 with an empty build folder, where `make signoff` rebuilt Releases 1.0 and 1.1, signed them off, built the grade and signed it off, with SIGNOFF PASS on `cft` (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), `cft_eco1` (30 passed; not applicable: antenna, rebuilt, levels, faults) and `cft_1200` (30 passed; not applicable: antenna, rebuilt, levels, faults), and every own script passed on the three layouts. The DEF, netlist, abstract, constraints and Liberty views of Releases 1.0 and 1.1 equal those of their release run `release-2` byte for byte, and their SPEF and GDS differ only in the date fields of their headers. `signoff run --release` then passed on all three configurations. The grade's layout of that run equals `grade-4` byte for byte. Later commits change only records and documents.
+
+| Item | Target | Release 1.1 (`cft_eco1`) | Release 2.0 grade (`cft_1200`) | Source |
+|---|---|---|---|---|
+| Core clock | 943 ps; grade 833 ps | 943 ps | 833 ps | sign-off sdc |
+| Outline | 1.5 times as tall as wide, 52% starting utilization; die area 24,990 to 25,000 um2 (limits); grade in the Release 1.0 slot | 128.952 x 193.860 um die, 24,999 um2, 51.8% at the floorplan | the same; ports, pins, pin order and outline unchanged against Release 1.0 | sign-off goals and frozen, own checks |
+| Layers | signals M1 to M7, pins M4 to M7, power M8 and M9 | signals on M2 to M7, pins on M4 to M7, straps on M8 and M9 | the same | sign-off routing, floorplan check |
+| Setup, both modes, every corner | no negative slack | +103.8 ps worst (func, SS) | +56.8 ps worst (func, SS) | sign-off slack |
+| Hold, both modes, every corner | no negative slack | +4.8 ps worst (FF, both modes) | +7.1 ps worst (FF, both modes) | sign-off slack |
+| Setup by class at SS (func) | no negative slack | registers +103.8, register to SRAM +124.0, SRAM to register +125.7, port in +190.0, port out +186.9, payload +725.6 ps | registers +56.8, register to SRAM +68.7, SRAM to register +63.8, port in +81.9, port out +99.2, payload +614.4 ps | clock report |
+| Vt mix | SLVT at most 32% of cells | 1.9% | 3.3% | own checks |
+| Header to verdict | at most 11 cycles | 9 | 9 | bench, `bench_max_latency_cycles` |
+| Throughput | at least 530 M headers/s; grade 600 | 530.2 M headers/s (500 headers per 1,000 cycles) | 600.2 M headers/s (500 per 1,000 cycles) | bench, `throughput_mhps` |
+| Clock insertion | at most 350 ps at every flop and SRAM clock pin | 337.5 ps (clk), 333.9 ps (hclk) at SS | 343.1 ps (clk), 328.4 ps (hclk) at SS | clock report |
+| Skew | at most 80 ps across flops and SRAM clock pins | 58.6 ps (clk), 0.9 ps (hclk) at SS | 67.0 ps (clk), 1.6 ps (hclk) at SS; 57.8 ps (clk) at FF | clock report (SRAM pins are estimates) |
+| Edge arrivals | port and pass-through flops at 280 to 320 ps | 304.3 to 310.9 ps (clk), 313.7 to 314.5 ps (hclk) at SS | 305.2 to 314.6 ps (clk), 307.6 to 309.2 ps (hclk) at SS | clock report |
+| Hold buffers | under 10% of cell area; grade budget 8% | 3,725 buffers, 6.15% of cell area | 3,607 buffers, 6.00% of cell area | own checks, hold report |
+| Static IR drop | at most 3% per rail, SRAMs at 3.0 and 2.0 mW; grade 3.4 and 2.3 mW | 1.14% (VDD), 1.90% (VSS) | 1.70% (VDD), 2.39% (VSS) | sign-off ir (SRAM power is an estimate) |
+| Power at TT | figure only | 116.7 mW | 131.8 mW | sign-off power, workload run |
+| Size | 60,000 cells (limits) | 28,043 placed, 21,351 synthesized | 28,573 placed, 21,495 synthesized | sign-off size and placement |
+
+The SRAM views have a typical corner only, so every figure that rests on them is an estimate. The hand-off views of each release and what differs for the chip are in doc/integration.rst.
 
 ## Release 1.1
 
-Release 1.1 changes one function: a NO_BACKEND verdict carries the decode fields and the tuple set in bits 32:0 (Gannett-CFT interface, Verdict port), where Release 1.0 gives zeros. It was made as an ECO on the routed database of Release 1.0, as a change after hand-off is made. The RTL, model and bench changes are patches in eco/ that make applies to a copy under build/, and eco/eco1.tcl edits the released layout: two gates placed in fill beside the verdict logic, 33 pins moved to the new gate, seven nets routed again and nothing else moved (run record Release 1.1 ECO). `make` still rebuilds the Release 1.0 database byte for byte, and signoff/cft.toml still signs it off.
+Release 1.1 changes one function: a NO_BACKEND verdict carries the decode fields and the tuple set in bits 32:0 (Gannett-CFT interface, Verdict port), where Release 1.0 gives zeros. It was made as an ECO on the routed database of Release 1.0, as a change after hand-off is made. The RTL, model and bench changes are patches in eco/ that make applies to a copy under build/, and eco/eco1.tcl edits the released layout: two gates placed in fill beside the verdict logic, 33 pins moved to the new gate, seven nets routed again and nothing else moved (run record Release 1.1 ECO). Its frozen figures against the targets of signoff/cft_eco1.toml:
 
-Figures come from the release run of Release 1.1 (`release-2` in runs/runs.rst): a fresh clone of commit 2113a59 with an empty build folder, where `make signoff` rebuilt Release 1.0 byte for byte as released, signed it off, applied the ECO and signed that off, with SIGNOFF PASS on both configurations, `cft` (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) and `cft_eco1` (30 passed; not applicable: antenna, rebuilt, levels, faults), and every own script passed on both layouts. `signoff run --release` then passed on both configurations too. Later commits change only records and documents. The clock report and own checks are the project's scripts in scripts/. The SRAM views have a typical corner only, so every figure that rests on them is an estimate. The hand-off views and what changed in them are in doc/integration.rst.
+| Item | Target | Release 1.1 | Source |
+|---|---|---|---|
+| Cells added | at most 4 | 2 | sign-off frozen |
+| Cells removed, resized, moved | at most 13, 0, 0 | 0, 0, 0 | sign-off frozen |
+| Nets rerouted | at most 7 (the nets whose pins change) | 7 | sign-off frozen |
+| Kept from Release 1.0 | ports, pins, pin order, outline, clock tree, placement | all kept | sign-off frozen |
 
-| Item | Target | Release 1.0 (`cft`) | Release 1.1 (`cft_eco1`) | Source |
-|---|---|---|---|---|
-| Outline | 1.5 times as tall as wide, 52% starting utilization; die area 24,990 to 25,000 um2 (limits) | 128.952 x 193.860 um die, 24,999 um2, 51.8% at the floorplan | unchanged (frozen) | sign-off goals and frozen, own checks |
-| Layers | signals M1 to M7, pins M4 to M7, power M8 and M9 | signals on M2 to M7, pins on M4 to M7, straps on M8 and M9 | the same | sign-off routing, floorplan check |
-| Setup, both modes, every corner | no negative slack | +103.8 ps worst (func, SS) | +103.8 ps | sign-off slack |
-| Hold, both modes, every corner | no negative slack | +4.8 ps worst (FF, both modes) | +4.8 ps | sign-off slack |
-| Vt mix | SLVT at most 32% of cells | 1.9% | 1.9% | own checks |
-| Header to verdict | at most 11 cycles | 9 | 9 | bench, `bench_max_latency_cycles` |
-| Throughput | at least 530 M headers/s | 530.2 M headers/s (500 headers per 1,000 cycles) | 530.2 M headers/s | bench, `throughput_mhps` |
-| Clock insertion | at most 350 ps at every flop and SRAM clock pin | 337.5 ps (clk), 333.9 ps (hclk) at SS | the same | clock report |
-| Skew | at most 80 ps across flops and SRAM clock pins | 58.6 ps (clk), 0.9 ps (hclk) at SS; 51.4 ps (clk) at FF | the same | clock report (SRAM pins are estimates) |
-| Edge arrivals | port and pass-through flops at 280 to 320 ps | 304.3 to 310.9 ps (clk), 313.7 to 314.5 ps (hclk) at SS | the same | clock report |
-| Hold buffers | under 10% of cell area | 3,725 buffers, 6.15% of cell area | the same | own checks, hold report |
-| Static IR drop | at most 3% per rail | 1.14% (VDD), 1.90% (VSS) | the same | sign-off ir (SRAM power is an estimate) |
-| Size | 60,000 cells (limits), twice the corrected plan of about 30,000 | 28,041 placed cells, 21,382 synthesized | 28,043 placed, 21,351 synthesized from the patched RTL | sign-off size and placement, run record Sizing |
-| ECO: cells added | at most 4 (two gates, a filler sliver beside each) | | 2 | sign-off frozen |
-| ECO: cells removed, resized, moved | at most 13 removed (fillers under the gates), none resized or moved | | 0, 0, 0 | sign-off frozen |
-| ECO: nets rerouted | at most 7 (the nets whose pins change) | | 7 | sign-off frozen |
-| ECO: kept from Release 1.0 | ports, pins, pin order, outline, clock tree, placement | | all kept | sign-off frozen |
-
-The targets of the ECO were derived from the size of the change, before the sign-off command measured any frozen figure (run record Release 1.1 ECO). The placed size is about 30,000 cells, not the 48,000 of the first estimate. The full design, every unit and all 18 macros, is that size, and the plan corrects its estimate to match rather than padding the design. `FEISTEL_UNROLL` is 2, the nearer of its two values.
+The targets of 4 added and 13 removed count the fillers beside and under the new gates, but the frozen figures leave fillers out, so they allowed two and thirteen more cells than the change needed (run record Release 1.1 ECO). Every other figure of Release 1.1 is in the table above, and those of Release 1.0 equal them but for the ECO's two cells.
 
 ## Status
 
-Closed in Release 1.1:
+Closed in Release 2.0:
 
-- NO_BACKEND verdicts carry bits 32:0. The specification, model and bench follow, and the bench checks every slow-path verdict's fields from the header alone, with a run (`test=no_backend`) that covers a decoded and a hashed backend-map index. The new checks fail on the Release 1.0 RTL (Gannett-CFT verification, Release 1.1).
-- The ECO is a scripted stage on the released routed database. Sign-off's equivalence proves its netlist against the resynthesized patched RTL, our own equivalence run proves it against the patched RTL, and the frozen check holds ports, pins, pin order, outline, clock tree and placement, with every frozen figure within its target.
-- The clock report gives setup by path class at SS beside hold by class at FF, and no class moved by more than 0.1 ps in the ECO.
-- `make signoff` builds and signs off both levels, and CI runs the ECO's function checks too.
+- The grade `cft_1200` signs off at 833 ps in the Release 1.0 slot: SIGNOFF PASS with its frozen check of ports, pins, pin order and outline against the Release 1.0 DEF, and every own script passes on its layout (clock report at SS, TT and FF in function mode and FF in shift mode, own checks, hold-buffer report, scan shift through all 16 chains, four-state reset simulation, and our equivalence run of the routed netlist against the grade's RTL).
+- The register class, which missed by 6.2 ps when the Release 1.0 layout was timed at 833 ps, closes at +56.8 ps by synthesis and placement at 833 ps. No RTL change, no counter change and no SLVT beyond repair's own choice (3.3% of cells) was needed.
+- The grade's bench adds the AHB access-time check at 833 ps, with windows derived from the bridge's handshake, and the check fails on two faulty RTL changes (`make grade-bench-bad`).
+- The grade's floorplan fixes the kept pins (the placer let placed pins float and drew port cells away from them) and its clock tree takes its own aim, which puts the edge flops at 305.2 to 314.6 ps at SS (run record 1.2 GHz grade).
+- Every .rst file parses at warning level, and CI checks it.
 
-Closed in Release 1.0 and still so: sign-off at the limits fixed at RTL freeze (signoff/pending is empty), hold closed at its cause with 3,725 hold buffers (6.15% of cell area), the clock report's checks of every clock pin, and the hand-off views read back against the routed design.
+Closed in Releases 1.0 and 1.1 and still so: sign-off at the limits fixed at RTL freeze (tb/pending is empty), hold closed at its cause, the clock report's checks of every clock pin, NO_BACKEND verdicts with bits 32:0, and the ECO as a scripted stage on the released database.
 
 Open, with the best figure and cause:
 
-- The timing views state the hold of a rising `hsel` 9 to 14 ps stricter than the routed timing (SS +14.3, TT +10.5, FF +8.5 ps), and a few other AHB input arcs by less, in both releases. The layout tool's timer, which writes the views, and OpenSTA treat the wire of that input net differently. The error is on the safe side. A slow view written by OpenSTA instead missed every arc compared, by up to 25 ps and on both sides, so the views stay as they are and `make read-back` stays out of `make signoff`.
-- The global route leaves one gcell edge over its adjusted capacity, with free tracks, where payload outputs cross the backend macro `u_ram_b1` on M6. The detailed route is clean. The pins behind the backend macros are the cause, and the frozen outline has no room to move the macros. The ECO left it as it was.
-- Two mutants survive the bench (the bridge's request guard on `core_ready`, and the load enable of the verdict's setting field), within the bars (29 of 30 and 19 of 20 caught), on both RTLs. doc/verification.rst says why no test at the ports shows them. The draw placed no mutant in the ECO's gating, and five hand-made changes of it each failed the new run.
-- A hashed NO_BACKEND verdict does not carry its backend-map index, since bits 44:36 stay zero as the change asks, so the slow path hashes the connection ID itself in that case.
-- Hold at FF has 4.8 ps of slack, and the SRAM clock leads at FF are 12.3 to 46.2 ps, all on the macros' typical-only view, so they are estimates. Flat timing at the chip may read hold inside the block a few ps worse than the block alone.
+- The timing views state the hold of a rising `hsel` stricter than the routed timing: 8.5 to 14.3 ps in Releases 1.0 and 1.1 (174 of 177 read-back items match), and 3.7 ps at TT and 4.3 ps at FF in the grade (175 of 177). The layout tool's timer, which writes the views, and OpenSTA treat the wire of that input net differently. The error is on the safe side, so the views stay as they are and `make read-back` stays out of `make signoff`.
+- The global route leaves one gcell edge over its adjusted capacity in Releases 1.0 and 1.1 and two in the grade, with free tracks, beside the backend macros (`u_ram_b1`, and in the grade also `u_ram_b0`), where payload outputs cross them. Every detailed route is clean. The pins behind the backend macros are the cause, and the frozen outline has no room to move the macros.
+- Two mutants survive the bench (the bridge's request guard on `core_ready`, and the load enable of the verdict's setting field), within the bars (29 of 30 and 19 of 20 caught), on every RTL. doc/verification.rst says why no test at the ports shows them.
+- The locked bench's `test=collide` run fails its own stimulus check (a directed header that does not reach its intended case) at some seeds other than the one that sign-off runs: seeds 34 and 40 at 943 ps, and 11, 22 and 54 at 833 ps, out of seeds 1 to 60. The cause lies in the stimulus, not in the period or the design, and the bench is locked.
+- No locked run issues an AHB transfer on its own in the cycle right after a core access ends, so the wider access-time window of that cycle is stated in the interface but not reached by the check.
+- A hashed NO_BACKEND verdict does not carry its backend-map index, since bits 44:36 stay zero as Release 1.1 asks, so the slow path hashes the connection ID itself in that case.
+- Hold at FF has 4.8 ps of slack in Releases 1.0 and 1.1 and 7.1 ps in the grade, and the SRAM clock leads are figures on the macros' typical-only view, so they are estimates. Flat timing at the chip may read hold inside the block a few ps worse than the block alone.
+- The grade's `clk` insertion at SS is 343.1 ps, 6.9 ps inside the limit of 350 ps, since its edge flops are aimed near the middle of their window.
+- The register map gives the tick of `TICK` at reset as 0.25 s, which holds at 943 ps. The grade's section of the interface gives 0.221 s at 833 ps and the value for 0.25 s.
 - The functional limits that the specification states stand: IPv6 connection IDs that end beyond frame byte 75 get TRUNCATED, a false 27-bit tag hit is taken as a migration, and the age sweep of a bank stops while every header reads that bank.
 
-RTL freeze: the RTL of Release 1.0 is frozen at commit d10819a, the last change to rtl/. Release 1.1 changes it only through eco/rtl.patch.
+RTL freeze: the RTL of Release 1.0 is frozen at commit d10819a, the last change to rtl/. Release 1.1 changes it only through eco/rtl.patch, and Release 2.0 not at all.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the function checks (lock, design, bench, coverage, mutants) of both releases, the flow through placement, the floorplan checks, equivalence of the placed netlist and the early sign-off. `.ci/run` calls it. |
+| `make ci` | The test command, which `.ci/run` calls: the document check and its bad case; the function checks (lock, design, bench, coverage, mutants) of Releases 1.0 and 1.1 and of the grade, and the grade's bench on its two faulty RTL changes; the Release 1.0 flow through placement with the floorplan checks, equivalence of the placed netlist and the early sign-off; then the same for the grade from the Release 1.0 floorplan. In a fresh clone of commit bb5c3c8 with an empty HOME, its 17 steps passed in 9.1 minutes. |
 | `make gds views` | The flow to the routed database, GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC, under build/cft/ |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cft.toml` and the project's own checks (clock report, own checks, hold-buffer report, scan shift simulation, four-state reset simulation); then the Release 1.1 ECO, `signoff run signoff/cft_eco1.toml` and the same checks on its layout |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cft.toml` and the project's own checks (clock report, own checks, hold-buffer report, scan shift simulation, four-state reset simulation); then the Release 1.1 ECO, `signoff run signoff/cft_eco1.toml` and the same checks on its layout; then the grade, `signoff run signoff/cft_1200.toml` and the same checks with the equivalence of its routed netlist |
 | `make eco1-views`, `make eco1-checks` | The ECO's patched sources, resynthesis, layout ECO, extraction, GDS and views under build/cft/eco1/, and the own checks on its layout with the equivalence of its netlist to the patched RTL |
+| `make grade-views`, `make grade-checks` | The grade's patched sources, flow and views under build/cft_1200/, and the own checks on its layout with the equivalence of its routed netlist to the grade's RTL |
+| `make grade-baseline` | The Release 1.0 layout timed against the grade's constraints, by path class and with its worst paths |
 | `make read-back`, `make pin-table` | The hand-off views read back against the routed design, and the pin, strap and scan tables of the integration notes |
-| `make own-script-tests` | Each own script run on its bad case in tests/cases, which it must fail |
-| `make picture-routed` | doc/layout.png and runs/layout_routed.png from the final DEF (OpenROAD and ImageMagick) |
+| `make own-script-tests`, `make grade-bench-bad`, `make docs-check-bad` | Each own check run on its bad case in tests/cases, which it must fail |
+| `make picture-routed`, `make grade-picture` | doc/layout.png and runs/layout_routed.png from the final DEF (OpenROAD and ImageMagick), and runs/layout_cft_1200_routed.png from the grade's |
 
-The project needs the machine's `signoff` command, which alone decides sign-off (only `SIGNOFF PASS` counts), and the synthesis, layout, simulation and equivalence tools that tools/README.rst names, with OpenROAD, Verilator, KLayout, ImageMagick (pictures only) and the ASAP7 platform of OpenROAD-flow-scripts.
+The project needs the machine's `signoff` command, which alone decides sign-off (only `SIGNOFF PASS` counts), and the synthesis, layout, simulation and equivalence tools that tools/README.rst names, with OpenROAD, Verilator, KLayout, docutils, ImageMagick (pictures only) and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Layout of the repository
 
@@ -76,12 +95,13 @@ The project needs the machine's `signoff` command, which alone decides sign-off 
 |---|---|
 | doc/ | The plan (specification), the interface note, the design review, integration notes, verification |
 | rtl/ | The RTL, one module per file |
-| model/, tb/ | The reference model and the self-checking testbench |
-| constraints/ | SDC for the `func` and `shift` modes |
+| model/, tb/ | The reference model, the self-checking testbench and the pending list |
+| constraints/ | SDC for the `func` and `shift` modes, and the grade's `func` SDC at 833 ps |
 | flow/ | Layout scripts by stage |
 | eco/ | The Release 1.1 ECO: RTL, model and bench patches, its design description, the layout script and its make rules |
+| grade/ | The 1.2 GHz grade: its design description, bench patch, layout settings and make rules |
 | tools/ | Tool commands, the synthesis script and tool notes |
 | scripts/ | The project's own checks and helpers |
-| signoff/ | Sign-off configuration, locked limits and the pending list |
+| signoff/ | Sign-off configurations and locked limits |
 | runs/ | The table of runs, the sign-off record and a record of each run that decided something |
 | tests/cases/ | Inputs that the project's own checks are seen to fail on |
