@@ -6,12 +6,13 @@ FUNC_SDC := constraints/cft_func.sdc
 CONSTRAINTS := $(FUNC_SDC) constraints/cft_shift.sdc constraints/cft_common.tcl
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 PLACED_DEF := $(BUILD)/dplace.def
+DPLACE_FROM ?= stitch
 
 include tools/tools.mk
 
 EQUIVALENCE_LIBS = $(shell tclsh scripts/library_list.tcl SS)
 
-.PHONY: all ci synth floorplan pdn scan_swap place stitch dplace ci-flow equivalence early \
+.PHONY: all ci synth floorplan pdn scan_swap place stitch spares dplace ci-flow equivalence early \
     check-floorplan check-floorplan-bad picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -46,7 +47,8 @@ $(eval $(call stamp,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS)))
 $(eval $(call stamp,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(LAYOUT_INPUTS)))
 $(eval $(call stamp,place,$(BUILD)/scan_swap.odb flow/place.tcl $(LAYOUT_INPUTS)))
 $(eval $(call stamp,stitch,$(BUILD)/place.odb flow/scan_stitch.tcl $(LAYOUT_INPUTS)))
-$(eval $(call stamp,dplace,$(BUILD)/stitch.odb flow/detail_place.tcl $(LAYOUT_INPUTS)))
+$(eval $(call stamp,spares,$(BUILD)/stitch.odb flow/spares.tcl $(LAYOUT_INPUTS)))
+$(eval $(call stamp,dplace,$(BUILD)/$(DPLACE_FROM).odb flow/detail_place.tcl $(LAYOUT_INPUTS)))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(call run-layout,floorplan,$(FLOORPLAN_SCRIPT))
@@ -58,6 +60,8 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call run-layout,place,flow/place.tcl)
 $(BUILD)/stitch.odb: $(BUILD)/stitch.inputs
 	$(call run-layout,stitch,flow/scan_stitch.tcl)
+$(BUILD)/spares.odb: $(BUILD)/spares.inputs
+	$(call run-layout,spares,flow/spares.tcl)
 $(BUILD)/dplace.odb: $(BUILD)/dplace.inputs
 	$(call run-layout,dplace,flow/detail_place.tcl)
 
@@ -67,6 +71,7 @@ pdn: $(BUILD)/pdn.odb
 scan_swap: $(BUILD)/scan_swap.odb
 place: $(BUILD)/place.odb
 stitch: $(BUILD)/stitch.odb
+spares: $(BUILD)/spares.odb
 dplace: $(BUILD)/dplace.odb
 
 ci-flow: dplace check-floorplan
@@ -108,4 +113,5 @@ include flow/late.mk
 include flow/handoff.mk
 include eco/eco1.mk
 include grade/grade.mk
+include spare/spare.mk
 include doc/docs.mk

@@ -1,7 +1,13 @@
 source flow/common.tcl
 
 read_libraries
-read_db $build_dir/stitch.odb
+
+# A layout with spare cells reads the stage that placed them.
+set previous_stage stitch
+if {[info exists ::env(FLOW_DPLACE_FROM)]} {
+    set previous_stage $::env(FLOW_DPLACE_FROM)
+}
+read_db $build_dir/$previous_stage.odb
 read_constraints $sdc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
