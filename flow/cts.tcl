@@ -39,7 +39,7 @@ if {[info exists ::env(FLOW_LATE_SETTINGS)]} {
 # Midway between early and late clock arrival at each pin, in one scene. A pin
 # without an arrival of the clock stops the stage, since a tree aimed at a mean
 # that leaves it out would be wrong for it.
-proc clock_arrivals {clock scene pins} {
+proc clock_arrivals {clock scene pins {kind middle}} {
     set head "($clock ^) r "
     set found {}
     foreach pin $pins {
@@ -48,7 +48,7 @@ proc clock_arrivals {clock scene pins} {
         if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
             error "no $clock arrival at [get_full_name $pin] in $scene: [string trim $text]"
         }
-        dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
+        dict set found [get_full_name $pin] [expr {$kind eq "late" ? $late : ($early + $late) / 2}]
     }
     return $found
 }
@@ -120,8 +120,10 @@ estimate_parasitics -placement
 proc add_root_delay {port cell index} {
     global block
     set root_net [[[$block findBTerm $port] getNet] getName]
-    insert_buffer -buffer_cell $cell -net $root_net -buffer_name ${port}_delay_$index -net_name ${port}_delayed_$index
+    set buffer [insert_buffer -buffer_cell $cell -net $root_net -buffer_name ${port}_delay_$index \
+        -net_name ${port}_delayed_$index]
     estimate_parasitics -placement
+    return [get_full_name $buffer]
 }
 
 proc pad_root {port target limit} {
@@ -145,8 +147,109 @@ proc pad_root {port target limit} {
     return $mean
 }
 
+# PREDICTED PADDING
+# A layout whose settings give the drift from this step to the routed tree
+# chooses the padding by the routed edge flops and insertion that it
+# predicts: delay buffers while the smallest margin grows, then the trim
+# buffer, if any, that leaves the largest margin. A trim is tried in place
+# and taken out again when another does better.
+proc edge_clock_pins {clock} {
+    global edge_inputs edge_outputs
+    set registers {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        dict set registers [get_full_name $pin] $pin
+    }
+    set found {}
+    foreach pin [concat [get_fanout -from [get_ports $edge_inputs] -endpoints_only -flat] \
+        [get_fanin -to [get_ports $edge_outputs] -startpoints_only -flat]] {
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name $pin]
+        set clock_pin [string range $name 0 [expr {[string last / $name] - 1}]]/CLK
+        if {[dict exists $registers $clock_pin]} {
+            dict set found $clock_pin [dict get $registers $clock_pin]
+        }
+    }
+    if {![dict size $found]} {
+        error "no edge flop of $clock found"
+    }
+    dict values $found
+}
+
+proc predicted_margin {clock drift label} {
+    global edge_pins flop_pins edge_window insertion_limit
+    set middles [dict values [clock_arrivals $clock func_SS $edge_pins]]
+    set early [expr {[tcl::mathfunc::min {*}$middles] + $drift}]
+    set late [expr {[tcl::mathfunc::max {*}$middles] + $drift}]
+    set insertion [expr {[tcl::mathfunc::max {*}[dict values [clock_arrivals $clock func_SS $flop_pins late]]] + $drift}]
+    lassign $edge_window low high
+    set margin [tcl::mathfunc::min [expr {$early - $low}] [expr {$high - $late}] [expr {$insertion_limit - $insertion}]]
+    puts [format "CTS %s %s: routed edge flops predicted at %.1f to %.1f ps, insertion %.1f ps, margin %.1f ps" \
+        $clock $label $early $late $insertion $margin]
+    return $margin
+}
+
+proc remove_root_delay {name} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst $name]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+}
+
+proc pad_root_predicted {port limit} {
+    global delay_buffer trim_buffers tree_drift edge_pins flop_pins macro_masters
+    set edge_pins [edge_clock_pins $port]
+    set flop_pins {}
+    foreach pin [all_registers -clock $port -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] ref_name] ni $macro_masters} {
+            lappend flop_pins $pin
+        }
+    }
+    set margin [predicted_margin $port $tree_drift "no root delay"]
+    set added 0
+    while {$added < $limit} {
+        set buffer [add_root_delay $port $delay_buffer [incr added]]
+        set next [predicted_margin $port $tree_drift "root delay $added"]
+        if {$next <= $margin} {
+            remove_root_delay $buffer
+            incr added -1
+            break
+        }
+        set margin $next
+    }
+    set best {}
+    dict for {cell extra} $trim_buffers {
+        set buffer [add_root_delay $port $cell [incr added]]
+        set next [predicted_margin $port [expr {$tree_drift + $extra}] "root delay $added (trim $cell)"]
+        remove_root_delay $buffer
+        incr added -1
+        if {$next > $margin} {
+            set margin $next
+            set best $cell
+        }
+    }
+    if {$best ne ""} {
+        add_root_delay $port $best [incr added]
+    }
+    set mean [mean_flop_arrival $port]
+    puts [format "CTS %s %d root delays%s, mean flop arrival at SS %.1f ps, predicted margin %.1f ps" \
+        $port $added [expr {$best ne "" ? " with trim $best" : ""}] $mean $margin]
+    return $mean
+}
+
 require_clocked_registers
-set mean [pad_root clk $tree_target 10]
+if {[info exists root_padding] && $root_padding eq "predicted"} {
+    set mean [pad_root_predicted clk 10]
+} else {
+    set mean [pad_root clk $tree_target 10]
+}
 pad_root hclk $hclk_target 20
 
 # SRAM CLOCK TAPS
