@@ -11,7 +11,7 @@ LATE_INPUTS := $(FLOW_COMMON) flow/scenes.tcl flow/extract.tcl $(CONSTRAINTS) to
 include tools/late.mk
 
 .PHONY: cts groute route eco final gds views clock-report own-checks hold-report scan-sim xprop-sim picture-routed \
-    own-script-tests clock-report-bad clock-report-miss own-checks-bad scan-sim-bad xprop-sim-bad signoff
+    own-script-tests clock-report-bad clock-report-miss own-checks-bad scan-sim-bad scan-sim-unscanned-bad xprop-sim-bad signoff
 
 $(eval $(call stamp,cts,$(BUILD)/dplace.odb flow/cts.tcl $(LATE_INPUTS)))
 $(eval $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl $(LATE_INPUTS)))
@@ -120,7 +120,8 @@ xprop-sim: $(RTL_FILES) scripts/xprop_sim.sv
 	@grep -h "^XPROP" $(XPROP_DIR)/sim.log
 
 # Each own script must fail on its case in tests/cases.
-own-script-tests: clock-report-bad clock-report-miss own-checks-bad scan-sim-bad xprop-sim-bad read-back-bad
+own-script-tests: clock-report-bad clock-report-miss own-checks-bad scan-sim-bad scan-sim-unscanned-bad xprop-sim-bad \
+    read-back-bad
 
 clock-report-bad: $(FINAL)/$(DESIGN).def
 	@if $(call run-clock-report,SS,$(FINAL)/clock_bad.rpt,CLOCK_LIMITS=tests/cases/clock_window_late.tcl); then \
@@ -158,6 +159,13 @@ scan-sim-bad:
 	    echo "the scan simulation passed a broken chain"; exit 1; fi
 	@grep -h "failed" $(BUILD)/scan_bad/sim.log
 
+# A plain flop that no chain takes, without a known reason, must stop the run.
+scan-sim-unscanned-bad:
+	@if $(PYTHON_EXE) scripts/scan_sim.py --netlist tests/cases/scan_flop_unscanned.v --top $(DESIGN) \
+	    --stdcell $(PLATFORM_DIR)/verilog/stdcell --out $(BUILD)/scan_unscanned > $(BUILD)/scan_unscanned.log 2>&1; then \
+	    echo "the scan simulation passed a flop that no chain takes"; exit 1; fi
+	@grep -h "no reason known" $(BUILD)/scan_unscanned.log
+
 xprop-sim-bad:
 	@mkdir -p $(BUILD)/xprop_bad
 	@if $(call run-sim,$(DESIGN)_xprop_tb,$(BUILD)/xprop_bad/sim.log,tests/cases/xprop_unreset.v scripts/xprop_sim.sv); then \
@@ -166,11 +174,11 @@ xprop-sim-bad:
 
 # SIGN-OFF
 # Everything again from a clean build, then the sign-off command and the
-# project's own scripts, on the released layout, on its ECO and on the 1.2 GHz
-# grade.
+# project's own scripts, on the released layout, on its ECO, on the 1.2 GHz
+# grade and on the grade with spare cells.
 # Every step runs, and any failure fails the target.
 signoff:
-	$(MAKE) clean grade-clean
+	$(MAKE) clean grade-clean spare-clean
 	$(MAKE) gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
@@ -183,6 +191,10 @@ signoff:
 	$(MAKE) --no-print-directory grade-views || exit 1; \
 	signoff run signoff/cft_1200.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory spare-views || exit 1; \
+	signoff run signoff/cft_1200_spare.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
+	$(MAKE) --no-print-directory spare-collide-seeds || status=1; \
 	exit $$status
 
 # PICTURES OF THE ROUTED DESIGN

@@ -148,11 +148,15 @@ foreach {class label} $classes {
 }
 set total_area 0.0
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [string match DECAP* [$master getName]]} continue
     set inst_area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $inst_area}]
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+        set spare_area [expr {$spare_area + $inst_area}]
+    }
     if {![regexp {^hold\d+$} [$inst getName]]} continue
     set class [classify $inst]
     dict incr count $class
@@ -165,6 +169,10 @@ set channel [open $report_file w]
 set total [tcl::mathop::+ {*}[dict values $count]]
 set line [format "Hold buffers of %s: %d, %.1f um2, %.2f %% of %.1f um2 cell area" \
     [file tail $::env(HOLD_DEF)] $total $total_area [expr {100.0 * $total_area / $cell_area}] $cell_area]
+if {$spare_area > 0} {
+    append line [format " (%.2f %% of %.1f um2 without spares)" \
+        [expr {100.0 * $total_area / ($cell_area - $spare_area)}] [expr {$cell_area - $spare_area}]]
+}
 puts $line
 puts $channel $line
 foreach {class label} $classes {

@@ -41,6 +41,8 @@ set slvt_count 0
 set hold_area 0.0
 set hold_count 0
 set macro_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -58,6 +60,10 @@ foreach inst [$block getInsts] {
         incr hold_count
         set hold_area [expr {$hold_area + $area}]
     }
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
@@ -70,16 +76,27 @@ if {$stage eq "floorplan"} {
         [format "%.1f %% of a %.0f um2 core (%.0f um2 cells, %.0f um2 macros), %s to %s %% allowed" \
             $utilization $core_area $cell_area $macro_area $low $high]
 } else {
+    # Spare cells are no SLVT and no hold buffer, so both shares are also
+    # given without them, and the cell count leaves them out.
     set slvt [expr {$cell_count ? 100.0 * $slvt_count / $cell_count : 0.0}]
-    judge slvt [expr {$slvt <= $slvt_limit_pct}] \
-        [format "%.1f %% of %d cells are SLVT, at most %s %%" $slvt $cell_count $slvt_limit_pct]
     set hold [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]
+    set logic_count [expr {$cell_count - $spare_count}]
+    set logic_area [expr {$cell_area - $spare_area}]
+    set slvt_note ""
+    set hold_note ""
+    if {$spare_count} {
+        set slvt_note [format " (%.1f %% of %d without spares)" [expr {100.0 * $slvt_count / $logic_count}] $logic_count]
+        set hold_note [format " (%.2f %% of %.0f um2 without spares)" [expr {100.0 * $hold_area / $logic_area}] $logic_area]
+    }
+    judge slvt [expr {$slvt <= $slvt_limit_pct}] \
+        [format "%.1f %% of %d cells are SLVT%s, at most %s %%" $slvt $cell_count $slvt_note $slvt_limit_pct]
     judge hold_buffers [expr {$hold < $hold_area_limit_pct}] \
-        [format "%d hold buffers, %.1f um2, %.2f %% of %.0f um2 cell area, under %s %%" \
-            $hold_count $hold_area $hold $cell_area $hold_area_limit_pct]
+        [format "%d hold buffers, %.1f um2, %.2f %% of %.0f um2 cell area%s, under %s %%" \
+            $hold_count $hold_area $hold $cell_area $hold_note $hold_area_limit_pct]
     lassign $cell_count_range low high
-    judge cell_count [expr {$cell_count >= $low && $cell_count <= $high}] \
-        [format "%d placed cells, %d to %d allowed" $cell_count $low $high]
+    judge cell_count [expr {$logic_count >= $low && $logic_count <= $high}] \
+        [format "%d placed cells, %d to %d allowed%s" $logic_count $low $high \
+            [expr {$spare_count ? [format ", and %d spare cells (%.1f um2) apart" $spare_count $spare_area] : ""}]]
 }
 close $channel
 if {$misses} {
