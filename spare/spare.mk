@@ -12,7 +12,7 @@ SPARE_KEPT_FLOORPLAN := $(SPARE_BUILD)/kept_floorplan.def
 SPARE_FINAL := $(SPARE_BUILD)/final
 
 .PHONY: spare-source spare-flow spare-check-floorplan spare-equivalence spare-early spare-views spare-checks \
-    spare-check spare-check-bad spare-table spare-picture spare-clean
+    spare-check spare-check-bad spare-table spare-picture spare-map spare-clean
 
 ifneq ($(BUILD),$(SPARE_BUILD))
 
@@ -33,6 +33,8 @@ $(SPARE_SRC)/patched: $(SPARE_PATCHES) $(RTL_FILES) $(BENCH_SOURCES)
 	touch $@
 
 spare-source: $(SPARE_SRC)/patched
+
+include spare/bench.mk
 
 $(SPARE_KEPT_FLOORPLAN): $(RELEASED_FLOORPLAN) scripts/kept_floorplan.py
 	@mkdir -p $(@D)
@@ -109,6 +111,12 @@ spare-table: $(SPARE_TABLE_DEF)
 spare-picture: $(SPARE_FINAL)/$(DESIGN).def
 	PICTURE_VIEW=routed PICTURE_DEF=$< PICTURE_PNG=runs/layout_cft_1200_spare_routed.png PICTURE_WIDTH=600 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(SPARE_FINAL)/picture.log 2>&1
+
+# Spare clusters over the band, each with the 20 um circle that it covers
+spare-map: $(SPARE_FINAL)/$(DESIGN).def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $< --plan $(SPARE_PLAN) \
+	    $(foreach master,$(MACRO_MASTERS),--lef $(PLATFORM_DIR)/lef/$(master).lef) --out $(SPARE_FINAL)/spares.svg
+	magick $(SPARE_FINAL)/spares.svg -colors 64 PNG8:runs/spare_clusters.png
 
 spare-clean:
 	rm -rf $(SPARE_BUILD)
