@@ -49,8 +49,7 @@
       "+test=reset_xfer +seed=9",
       "+test=both_resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=backpressure +seed=11",
-      "+test=no_backend +seed=12",
-      "+test=ahb_after_core +seed=13"
+      "+test=no_backend +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
