@@ -33,6 +33,9 @@ step eco1-function signoff run signoff/cft_eco1.toml --only lock,design,bench,co
 step grade-source make grade-source
 step grade-function signoff run signoff/cft_1200.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_grade_function
 step grade-bench-bad make grade-bench-bad
+step spare-source make spare-source
+step spare-function signoff run signoff/cft_1200_spare.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_spare_function
+step spare-bench-bad make spare-bench-bad
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
@@ -47,6 +50,15 @@ step grade-flow make grade-flow
 step grade-floorplan-check make grade-check-floorplan
 step grade-equivalence make grade-equivalence
 step grade-early make grade-early
+
+# SPARE LAYOUT THROUGH GLOBAL PLACEMENT
+# The spare check runs on the placed layout, and must fail on its bad layouts.
+step spare-flow make spare-flow
+step spare-floorplan-check make spare-check-floorplan
+step spare-equivalence make spare-equivalence
+step spare-early make spare-early
+step spare-check make spare-check
+step spare-check-bad make spare-check-bad
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
