@@ -244,6 +244,14 @@ if {$mode eq "func"} {
         }
         dict set clock_mean $clock $mean
     }
+
+    # Spare flops are sinks of the clk tree like any flop, and no port reaches them.
+    set spare_pins [lsearch -all -inline -regexp [dict keys [dict get $clock_times clk]] {^spare_\d+_flop/}]
+    if {[llength $spare_pins]} {
+        set spare_middles [lmap pin $spare_pins { middle [dict get $clock_times clk $pin] }]
+        say [format "Spare flops on clk: %d, counted in the clk tree above, at %.1f to %.1f ps" [llength $spare_pins] \
+            [tcl::mathfunc::min {*}$spare_middles] [tcl::mathfunc::max {*}$spare_middles]]
+    }
     say ""
 
     # EDGE FLOPS
@@ -273,6 +281,7 @@ if {$mode eq "func"} {
             miss "$group: no register found"
             continue
         }
+        miss_pins "$group flops that are spares" [lsearch -all -inline -regexp $pins {^spare_\d+_}]
         set times {}
         set off_clock {}
         foreach pin $pins {
