@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and had only the requirements and the plan, and its section on the 1.2 GHz grade was reviewed once more before the grade was built. The reviewers worked concrete cases through it and reported only faults they could show. The table keeps each fault, what the specification now says, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=collide``).
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and had only the requirements and the plan, and its sections on the 1.2 GHz grade and on spare cells were each reviewed once more before that work was built. The reviewers worked concrete cases through it and reported only faults they could show. The table keeps each fault, what the specification now says, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=collide``).
 
 First review
 ------------
@@ -138,3 +138,43 @@ The section of the plan on the 1.2 GHz grade (Gannett-CFT plan, section "Speed g
      - not rated
      - The grade's bench adds the check at 833 ps, with the windows given in the grade's interface, as a patch that only adds lines.
      - The grade's bench patch, which adds the access-time check at 833 ps (Gannett-CFT verification, 1.2 GHz grade)
+
+Review of the spare cells
+-------------------------
+
+The section of the plan on spare cells (Gannett-CFT plan, section "Spare cells") was given, with the requirements, the whole plan and the released design's documents, to one reviewer who had no part in it. Five faults were shown, none high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The tree is built again with more sinks and a new placement, but the spare layout kept the grade's aim. The padding adds whole delay buffers while the mean moves nearer 280 ps, and after five the grade's mean was 271.9 ps, so a shift of 2 ps adds a sixth and about 20 ps. That is the layout of run ``grade-2``, with edge flops up to 319.8 ps and an insertion of 348.8 ps. Retuning the grade's settings would break the byte-for-byte rebuild of Release 2.0.
+     - medium
+     - The spare layout has its own layout settings, and its padding is chosen by the predicted routed edge flops and insertion, not by the mean alone.
+     - Clock report of the spare layout at SS, TT and FF (edge window, insertion, skew with the spare flops counted), and Release 2.0 rebuilt byte for byte in the same ``make signoff``
+   * - S2
+     - ``dont_touch`` stops removal and resizing, not movement. Hold repair legalizes three more times after the spares go in (2,601, 1,160 and 316 buffers in Release 1.0), so spares are pushed off their grid, and a spare check with a wide tolerance would pass real moves.
+     - medium
+     - Spares are locked in place once placed on their sites, and the spare check allows each cell 1 um from its planned place.
+     - The spare check on the final layout, and its bad case with a cell moved by 1.5 um (``make spare-check-bad``)
+   * - S3
+     - A metal-only fix cannot repair hold. A fix that adds a register path is a short path like the shift paths, which needed hold buffers in every release, with 7 ps of hold slack and 58 ps of skew at FF, while a cluster had one buffer and no delay cell, and the committed base layers allow no new cell.
+     - medium
+     - Each cluster holds two buffers and two hold delay cells (``HB2xp67``, ``HB4xp67``), and every path of a metal fix is timed at SS and FF before it is accepted (Gannett-CFT integration notes, Spare cells).
+     - The spare check, which counts each cluster's cells by master, and its bad case with a missing delay cell; the sign-off of the metal fix at FF
+   * - S4
+     - The grid met the backend macros and the figures were low. The backend macros stand in the band's east end, so a 20 um grid over the band puts points inside them, and a 12-cell cluster gave 480 cells, not 400.
+     - low
+     - The grid covers the band less every macro and its halo, a point in a keep-out moves to the nearest free place, coverage is measured on the final placement, and the figures are corrected (15 cells and about 1.5 um2 a cluster, 630 cells).
+     - The spare check's coverage item on the final layout: every logic cell of the band within 20 um of a cluster
+   * - S5
+     - The bench changes of Release 2.1 leaked into Release 2.0, since the grade's rule applies every grade patch, and the claim for ``test=collide`` at 943 ps had no run, since the grade's design fixes ``clk`` at 833 ps.
+     - medium
+     - Release 2.1 has its own bench patch, applied only by its own rule, and a make target runs ``test=collide`` at seeds 1 to 60 at 833 and 943 ps with that bench and fails on any miss.
+     - Release 2.0's bench unchanged byte for byte, and ``make spare-collide-seeds`` before and after (Gannett-CFT verification, Release 2.1 bench)

@@ -420,3 +420,56 @@ Timing at 833 ps inside the block, against the same port budgets, leaves 385 ps 
 - Hold does not depend on the period. We budget up to 8% of cell area for hold buffers, since faster cells shorten the short paths.
 - Vt: LVT throughout and SLVT wherever a class needs it, at most 32% of cells. The rule of the released plan, SLVT on S4 and S5 only, does not hold for the grade.
 - Power rises with the clock to about 135 mW at TT, and the static IR drop stays within 3% per rail with the SRAMs at their grade power.
+
+Spare cells
+-----------
+
+The layout that the chip takes, ``cft_1200_spare`` (Release 2.1), is the grade of Release 2.0 with clusters of spare cells, so that a late functional fix can be made in metal alone once the base layers are committed. It has the grade's RTL, function, constraints, limits, slot and targets. A cluster holds what a small fix in the verdict, control or counter logic needs, and the delay that such a fix needs to meet hold without a new cell:
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - Any two-input function, with the inverters
+   * - INVx1
+     - 2
+     - Polarity
+   * - AOI22x1
+     - 1
+     - A two-way select or an enable term
+   * - XOR2x1
+     - 1
+     - A compare or parity bit
+   * - BUFx2
+     - 2
+     - A long wire of a fix
+   * - HB2xp67, HB4xp67
+     - 1 each
+     - Hold delay on a new short path, of the kind hold repair uses
+   * - DFFHQNx1
+     - 1
+     - A new register, without scan or reset
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - The inputs of the cluster
+
+That is 15 LVT cells in one row, 5.40 um long and 1.46 um2. A fix that adds a register path (an existing flop into the spare flop) is a short path like the shift paths, which needed hold buffers in every release, and the grade's hold at FF has about 7 ps of slack against about 58 ps of skew. No cell can be added once the base layers are committed, so the delay cells are part of every cluster.
+
+The spare flop is a plain D flop with its D tied low and its clock pin on ``clk`` as a sink of the tree. A flop with a tied clock would be an unclocked register to every timing check, and a fix would then have to join the tree and balance its leaf again. Spare flops count in the insertion and skew of the tree like any flop, but not in the edge groups. They stay off the scan chains, so the chains and their shift simulation are those of the grade, and the scan check lists them as unscanned with that reason.
+
+Place and pitch
+~~~~~~~~~~~~~~~
+
+The clusters stand on a regular grid over the logic band, which lies between the south and north macro rows (126.8 x 106.6 um), less the two backend macros at its east end and their halos. The rule is that every logic cell of the band has a cluster within 20 um, measured from the cell's centre to the cluster's centre on the final placement. A point at the centre of a square tile of pitch p lies at most p/√2 from the tile's corners, so a first pitch of 20 um leaves 5.9 um of the radius for a point that must move out of a keep-out and for the cluster's own length. That gives 7 by 6 tiles of 18.1 by 17.8 um, and 42 clusters of 630 cells and 61.2 um2, 1.3% of the cell area. The stage measures the worst distance on the global placement and shrinks the tiles if it comes within 2 um of the radius. It did not: the worst cell lies 12.6 um from its cluster.
+
+Each grid point goes to the nearest free row place that holds the whole cluster on its row's sites, clear of taps, halos and other clusters. The stage finds the band and the macros by query, and writes each cell's planned place to ``spares.plan`` in the build folder. It runs between the scan stitch, which follows global placement, and detailed placement, so that legalization, the tree, timing repair and routing all see the spares. Their inputs are tied to the cluster's TIEHI or TIELO, their outputs are left open, and the gates and ties are ``dont_touch``, so no repair removes, resizes or uses them. Hold repair legalizes three more times after that, and ``dont_touch`` does not stop a cell from being pushed aside, so every spare is locked in place from the start. The flops are not ``dont_touch``, since the tree builder must connect them.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built again with 42 more sinks and a changed placement. In the grade, the padding ahead of the ``clk`` root added whole delay buffers while the mean flop arrival moved nearer its aim, and one delay buffer moves every arrival by about 22 ps, against the 5.4 and 6.9 ps that the grade's edge flops and insertion had left. The spare layout therefore chooses its padding by what it predicts after routing. After each delay buffer the tree step reads the earliest and latest edge flop and the latest flop arrival at SS, adds the drift from this step to the routed tree, and keeps adding while the smallest of the three margins (to 280 ps, to 320 ps and to the 350 ps insertion limit) grows. It then tries each trim buffer in place and keeps the one that leaves the largest margin, if any does better. The drift was measured on the grade's runs: 14.8 ps with delay buffers alone, and 7.6 or 10.1 ps more with a BUFx4f or BUFx2 trim. The grade's own settings stay as they are, since Release 2.0 rebuilds from them.

@@ -298,6 +298,80 @@ Without the grade's bench patch, the run with the slow acknowledge passes. With 
 
 The grade's sign-off (run ``grade-4``) ran the twelve runs on RTL, on the synthesized and on the routed netlist, coverage and mutants with the new check, and all passed: 24 of 24 netlist runs, 100% of lines and 99.6% of branches, 29 of 30 mutants and 19 of 20 in control, with the two survivors of Release 1.1. The check is silent at 0.943 ns, so the Release 1.1 results above stand.
 
+Release 2.1 bench
+-----------------
+
+Release 2.1 (the grade with spare cells) has a bench patch of its own, applied after the ECO and grade patches and only to its own sources, so that Release 2.0 keeps the bench it was released with. It changes two things, and the twelve runs of the design description stay as they are, since sign-off takes twelve runs at most.
+
+``test=ahb`` ends with chains of two to four register and map accesses in which each transfer's address phase comes in the cycle right after the previous core access ends, 40 chains alone and 40 under header traffic. Reads are compared with the words written earlier in their chain or with the model. The grade's access-time check then reaches the second row of its windows, which no locked run reaches on its own. Its limits are unchanged, and its message now says which window it judged. At 0.833 ns the run fails unless both kinds of access were checked in that row. The same chains run alone as ``test=ahb_after_core``.
+
+.. list-table:: Access times of ``test=ahb`` (seed 6) at 0.833 ns with the Release 2.1 bench
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - Transfer
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Register, bridge idle
+     - 252
+     - 0
+     - 0
+     - 0
+   * - Map word, bridge idle
+     - 0
+     - 53
+     - 62
+     - 0
+   * - Register right after a core access
+     - 40
+     - 40
+     - 0
+     - 0
+   * - Map word right after a core access
+     - 0
+     - 26
+     - 26
+     - 24
+
+``make spare-bench-bad`` runs ``test=ahb`` (seed 6) on a bridge that raises a request one ``hclk`` cycle late after it had to wait for the acknowledge to fall (tests/cases/bridge_late_release.patch). Only a transfer right after a core access takes longer, and the run fails with::
+
+  MISMATCH 17194000 ps cycle 20641: register access to 00c took 9 hclk cycles at clk 0.833 ns right after a core access, not 7 to 8
+  BENCH FAIL ahb: 1 mismatches
+
+The twelve runs of the Release 2.0 bench all pass on that faulty RTL at 0.833 ns, so only the new chains show it.
+
+``test=collide`` missed its intended case at some seeds. In every miss the RTL and the model agreed, and the stimulus was at fault:
+
+- The colliding pair of the same-set-and-tag case drew its connection ID at random, so its session could land in a set that was still in the bench's pool, which a later case then took as empty (seeds 11 and 54 at 833 ps).
+- The client's own ID is not decoded, so its map index is its session set, and the set came from the pool without regard to the map. Where the bench leaves that entry invalid, the header got NO_BACKEND instead of NEW (seed 22 at 833 ps, seed 40 at 943 ps).
+- The server's ID over the client's tuple took a random set, once the full set of the first case, which gave NEW_EVICT instead of NEW (seed 34 at 943 ps).
+- The random traffic of the map-rewrite case writes sets that are still in the pools, so a later port-bit case could draw a full tuple set (bound 0 instead of 1). This showed at seeds 45 and 49 at 833 ps once the other causes were fixed.
+
+The Release 2.1 stimulus places every directed session in a set from the pool, gives an ID that takes its map entry from its set a set whose entry is valid, and drops from the pools every set that holds a valid way before the cases that need empty ones. No check was removed or widened. ``make spare-collide-seeds`` runs ``test=collide`` at seeds 1 to 60 at 0.833 and 0.943 ns and fails on any miss, and ``SPARE_SEEDS_DESIGN=grade/design.json`` runs the same seeds on the Release 2.0 bench:
+
+.. list-table:: ``test=collide`` at seeds 1 to 60
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Period
+     - Release 2.0 bench
+     - Release 2.1 bench
+   * - 0.833 ns
+     - seeds 11, 22 and 54 fail
+     - all 60 pass
+   * - 0.943 ns
+     - seeds 34 and 40 fail
+     - all 60 pass
+
+Seeds 61 to 400 were also run, outside any make target: the Release 2.0 bench failed at 16 seeds at 0.833 ns and 15 at 0.943 ns, and the Release 2.1 bench at none.
+
+Spare cells
+-----------
+
+The spare cells drive nothing, so the function is that of the grade. Our equivalence run proves the routed netlist of the spare layout equal to the grade's RTL with the spares in it, and sign-off's netlist runs take the routed netlist through the twelve runs. The spare check (``make spare-check``) reads a layout and the planned places that the spare stage wrote, and fails where a cluster is missing or incomplete, a spare cell lies more than 1 um from its planned place, a spare input is not on its cluster's tie net (the flop's clock must reach ``clk`` through the tree's buffers), a spare output is connected, a tie net carries anything but its cluster's inputs, or a logic cell of the band has no cluster within 20 um. It is seen to fail on a layout with one spare cell moved by 1.5 um and on one with a cluster's HB4xp67 removed (``make spare-check-bad``). The scan simulation lists every flop off the chains with its reason (the synchronizer flops and the spare flops) and fails on a flop off the chains without one, as it does on tests/cases/scan_flop_unscanned.v.
+
 Not covered
 -----------
 
