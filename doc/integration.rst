@@ -90,6 +90,88 @@ macro, the specification's full-rate figures at 833 ps, to the macros' own
 typical power. The chip's grid must reach every M9 strap of the block as for
 Release 1.0, and its own drop adds to the block's.
 
+Spare cells (Release 2.1)
+-------------------------
+
+``cft_1200_spare`` is the grade with 42 clusters of spare cells, and the
+layout that the chip takes (Gannett-CFT plan, Spare cells). It has the
+grade's function, constraints, targets and slot. ``make spare-views`` writes
+its views into ``build/cft_1200_spare/final/`` under the names of the table
+below. For the chip:
+
+- ``cft.lef`` is the same file as Release 1.0's, byte for byte, and sign-off's frozen check holds ports, pin shapes, pin order and outline against the Release 1.0 DEF.
+- ``cft_func.sdc`` is the grade's, with ``clk`` at 833 ps. The spares need no constraint: their inputs are tied and their outputs are open.
+- The Liberty views and the netlist are new, since the tree and the placement were built again with the spares. The netlist holds the 630 spare cells, each named ``spare_NN_ROLE``, with their tie nets ``spare_NN_one`` and ``spare_NN_zero``.
+
+The edge groups stand in the window of 280 to 320 ps at SS:
+
+==============  =======  ==================  ==================  ==================
+Edge group      Flops    SS (ps)             TT (ps)             FF (ps)
+==============  =======  ==================  ==================  ==================
+Header in       530      311.6 to 314.4      235.8 to 238.5      193.3 to 196.0
+``hdr_ready``   1        311.5               235.9               193.4
+Payload in      576      306.3 to 314.9      231.7 to 238.3      189.1 to 195.1
+Payload out     576      306.3 to 313.9      231.7 to 237.6      189.7 to 194.8
+Verdict         97       308.9 to 310.5      233.3 to 235.2      190.7 to 192.9
+AHB in          49       308.5 to 309.9      231.4 to 232.7      187.8 to 189.2
+AHB out         36       308.7 to 309.9      231.6 to 232.7      188.0 to 189.2
+==============  =======  ==================  ==================  ==================
+
+=========================  ==============  ==============  ==============
+Tree                       SS (ps)         TT (ps)         FF (ps)
+=========================  ==============  ==============  ==============
+``clk`` mean flop arrival  311.2           235.5           193.0
+``clk`` insertion          341.4           256.8           210.6
+``clk`` skew               58.7            53.6            52.0
+Spare flops on ``clk``     306.7 to 315.0  232.2 to 238.3  190.2 to 196.1
+``hclk`` mean arrival      309.2           232.1           188.5
+``hclk`` insertion         329.1           247.0           200.6
+``hclk`` skew              1.3             1.3             1.4
+=========================  ==============  ==============  ==============
+
+The ``clk`` figures count the 42 spare flops. The SRAM clock pins lead the
+mean flop arrival by 10.2 to 52.7 ps at SS and 14.3 to 48.6 ps at FF, on the
+macros' typical-only view (estimates). Hold at FF inside the block is +6.9 ps.
+
+=========================================  ==================================
+Figure (TT, workload of the bench)         Value
+=========================================  ==================================
+Power                                      132.2 mW
+Static IR drop, ``VDD``                    1.53% (10.7 mV of 0.7 V)
+Static IR drop, ``VSS``                    2.55% (17.8 mV)
+=========================================  ==================================
+
+The SRAMs are taken at their grade power as for Release 2.0, so the power
+and the drop are estimates. The spares add no switching power, since their
+inputs are tied.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+Once the base layers are committed, a fix may use the following, and nothing
+that needs a new cell or a moved one:
+
+- Any spare cell of any cluster. An input is freed by cutting it from its tie net and joining it to the fix's net. An unused input stays on its tie net, and an output that the fix does not use stays open.
+- The spare flop as a new register. Its clock pin is already a sink of the ``clk`` tree at 306.7 to 315.0 ps at SS, so it needs no tree change. It has no scan, so a fix that adds state leaves it off the chains.
+- The cluster's two buffers for a long wire, and its ``HB2xp67`` and ``HB4xp67`` for hold on a new short path. A fix that feeds a spare flop from an existing flop is such a path, and hold at FF inside the block has about 7 ps of slack with about 52 ps of ``clk`` skew.
+- Routing on M2 to M7 and the vias between them, within the layer plan. The straps on M8 and M9 and the pins stay as they are.
+
+Every path that a fix adds or changes is timed at SS for setup and at FF for
+hold, in both modes and on extracted parasitics, before the fix is accepted.
+The fix is then signed off against the layout of Release 2.1 with a frozen
+table that keeps the base layers.
+
+The clusters lie on a grid of 7 by 6 tiles of 18.1 by 17.8 um over the logic
+band, so every logic cell of the band has a cluster within 12.6 um (the limit
+is 20 um). Each cluster is one row of 15 cells, 5.40 um long. Its place below
+is the south-west corner of its first cell (``TIELOx1``), and its cells follow
+eastward in the order tie low, flop, NOR2, NOR2, INV, INV, XOR2, BUF, BUF,
+HB2, HB4, NAND2, NAND2, AOI22, tie high. The NAND2 and AOI22 inputs are on
+the high tie net, every other input on the low one. ``make spare-table``
+writes this table from the final DEF.
+
+.. include:: spare_table.rst
+
 Hand-off views
 --------------
 
