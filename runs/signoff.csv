@@ -31,6 +31,22 @@ cft_1200,synth_cells,21495
 cft_1200,throughput_mhps,600.24
 cft_1200,timed_endpoints,39974
 cft_1200,wire_length_um,334747
+cft_1200_spare,bench_headers_per_kcycle,500
+cft_1200_spare,bench_latency_cycles,9
+cft_1200_spare,cell_area_um2,4655.12
+cft_1200_spare,core_area_um2,24306
+cft_1200_spare,die_area_um2,24998.6
+cft_1200_spare,excepted_endpoints,14960
+cft_1200_spare,exceptions,9
+cft_1200_spare,hold_slack_ns,0.006861
+cft_1200_spare,max_delays_ns,12.833
+cft_1200_spare,period_ns,0.833
+cft_1200_spare,power_mw,132.154
+cft_1200_spare,setup_slack_ns,0.054308
+cft_1200_spare,synth_cells,21495
+cft_1200_spare,throughput_mhps,600.24
+cft_1200_spare,timed_endpoints,39974
+cft_1200_spare,wire_length_um,333965
 cft_eco1,bench_headers_per_kcycle,500
 cft_eco1,bench_latency_cycles,9
 cft_eco1,cell_area_um2,4591.99
