@@ -46,6 +46,8 @@ grade-2     GDS and views     +43.7     0         +7.0       1         0    4,62
 grade-3     GDS and views     +57.5     0         +7.1       3         0    4,597     28,339  4946bc9  1.2 GHz grade
 grade-4     SIGNOFF PASS      +56.8     0         +7.1       2         0    4,616     28,573  a406bac  1.2 GHz grade
 release-3   SIGNOFF PASS      +56.8     0         +7.1       2         0    4,616     28,573  c3efcf1  Sign-off
+spare-1     SIGNOFF PASS      +54.3     0         +6.9       1         0    4,655     28,817  924a081  Release 2.1
+release-4   SIGNOFF PASS      +54.3     0         +6.9       1         0    4,655     28,817  8c2ad31  Sign-off
 ==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -96,3 +98,19 @@ at 833 ps.
 c3efcf1 with an empty build folder. Its row gives the grade's layout, which
 equals ``grade-4`` byte for byte. Releases 1.0 and 1.1 in that run equal
 ``release-2``.
+
+``spare-1`` is the spare layout ``cft_1200_spare`` of Release 2.1 (run record
+Release 2.1): the grade's flow with the spare stage and the predicted tree
+padding, from synthesis to GDS and views at the commit named. Its cells hold
+546 spare cells (the 84 spare tie cells are not counted, as no tie cell is),
+and its area the 61.2 um2 of all 630 spares. Its first whole sign-off failed
+only where the bench's thirteenth run counts (design, bench, coverage,
+mutants, gatesim) and on its record, the second only on its record, and ``signoff run --record`` at commit 8c2ad31 then wrote its rows of
+runs/signoff.csv with SIGNOFF PASS.
+
+``release-4`` is the release run of Release 2.1: ``make signoff`` and then
+``signoff run --release`` on all four configurations in a fresh clone of commit
+8c2ad31 with an empty build folder. Its row gives the spare layout, which
+equals ``spare-1`` byte for byte. Releases 1.0, 1.1 and 2.0 in that run equal
+``release-3``.
+

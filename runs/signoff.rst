@@ -186,3 +186,48 @@ margins at FF (+4.8 ps in Releases 1.0 and 1.1, +7.1 ps in the grade) and every
 figure at the SRAM pins rest on the macros' typical-only view, so they are
 estimates. ``make read-back`` is not part of ``make signoff`` and was run on
 the grade's layout of ``grade-4`` only.
+
+release-4
+---------
+
+The release run of Release 2.1 took a fresh clone of commit 8c2ad31 with an
+empty build folder through ``make signoff`` (55 minutes), which rebuilt and
+signed off Releases 1.0, 1.1 and 2.0 and then built the spare layout and
+signed it off, with every own script on the four layouts, the spare check
+and ``test=collide`` at seeds 1 to 60, and then through ``signoff run
+--release`` on the four configurations::
+
+    make signoff, cft:             SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff, cft_eco1:        SIGNOFF PASS cft_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200:        SIGNOFF PASS cft_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_spare:  SIGNOFF PASS cft_1200_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft:                SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    --release, cft_eco1:           SIGNOFF PASS cft_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft_1200:           SIGNOFF PASS cft_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft_1200_spare:     SIGNOFF PASS cft_1200_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    CLOCK PASS SS func, TT func, FF func, FF shift (all four layouts)
+    PASS  slvt         4.7 % of 28817 cells are SLVT (4.7 % of 28271 without spares), at most 32.0 %
+    PASS  hold_buffers 3482 hold buffers, 266.9 um2, 5.74 % of 4651 um2 cell area (5.81 % of 4594 um2 without spares), under 10.0 %
+    PASS  cell_count   28271 placed cells, 24000 to 36000 allowed, and 546 spare cells (57.6 um2) apart
+    SCAN 0 of 16 chains failed (all four layouts; the 42 spare flops listed as unscanned with their reason)
+    XPROP 799 core and 377 fabric samples, 0 unknown (all four RTLs)
+    SPARE PASS (42 of 42 clusters complete, every spare at 0.000 um from its place, worst cell 12.62 um)
+    test=collide at 833 ps passed at seeds 1 to 60
+    test=collide at 943 ps passed at seeds 1 to 60
+    Equivalence of the routed netlists of the ECO, the grade and the spare layout to their RTL: equivalent
+
+The DEF, netlist, LEF, SDC and Liberty views of Releases 1.0, 1.1 and 2.0
+equal those of ``release-3`` byte for byte, and their SPEF and GDS differ
+only in date fields (every GDS record but the library and structure dates is
+equal). The spare layout's DEF, netlist, LEF, SDC, Liberty views and spare
+plan equal those of ``spare-1``, and its LEF equals that of Release 1.0. The
+record check passed on the four configurations against runs/signoff.csv.
+This is the run of Release 2.1.
+
+Not checked by these runs: the ``faults`` check has no planted fault of the
+project's own, and ``rebuilt`` has no committed view to compare. The hold
+margins at FF (+6.9 ps in the spare layout) and every figure at the SRAM pins
+rest on the macros' typical-only view, so they are estimates. ``make
+read-back`` is not part of ``make signoff`` and was not run on the spare
+layout.
+

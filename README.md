@@ -1,10 +1,43 @@
 # Gannett-CFT
 
-Gannett-CFT is the connection-ID flow tracker of one 400GbE port of a QUIC-aware load balancer. It takes one 512-bit header slice every two core cycles, parses it down to the QUIC destination connection ID, recovers the server ID with a keyed four-round Feistel, looks the flow up in a 2,048-entry session table and a 2,048-entry tuple index, and sends a 96-bit verdict nine cycles later. A 32-bit AHB-Lite slave on the fabric clock carries the keys, the backend map and the counters, and a 576-bit payload bus passes straight through. It is one flat ASAP7 block, `cft`, with 18 SRAM macros, built at 1.06 GHz (Releases 1.0 and 1.1) and as a 1.2 GHz grade in the same slot (Release 2.0).
+Gannett-CFT is the connection-ID flow tracker of one 400GbE port of a QUIC-aware load balancer. It takes one 512-bit header slice every two core cycles, parses it down to the QUIC destination connection ID, recovers the server ID with a keyed four-round Feistel, looks the flow up in a 2,048-entry session table and a 2,048-entry tuple index, and sends a 96-bit verdict nine cycles later. A 32-bit AHB-Lite slave on the fabric clock carries the keys, the backend map and the counters, and a 576-bit payload bus passes straight through. It is one flat ASAP7 block, `cft`, with 18 SRAM macros, built at 1.06 GHz (Releases 1.0 and 1.1), as a 1.2 GHz grade in the same slot (Release 2.0), and as that grade with spare cells for a metal-only fix, the layout that the chip takes (Release 2.1).
 
 <img src="doc/layout.png" width="300" alt="Floorplan of cft: macro rows, logic band, pin edges and clock tree">
 
-The picture is the routed design of the Release 1.0 run, drawn as a plan: the SRAM rows along the north and south edges (tuple pairs west, session pairs east, named where the macro is wide enough), the two backend macros at the east end of the logic band, the placed cells, the clock tree wiring and the pins (header and payload in on the west edge, payload out and verdict on the east edge, AHB and clocks north, scan south). The ECO of Release 1.1 adds two cells and changes nothing that it shows, and the 1.2 GHz grade keeps the same outline, pins and macros. runs/layout_routed.png and runs/layout_cft_1200_routed.png show the signal wiring of Release 1.0 and of the grade.
+The picture is the routed design of the Release 1.0 run, drawn as a plan: the SRAM rows along the north and south edges (tuple pairs west, session pairs east, named where the macro is wide enough), the two backend macros at the east end of the logic band, the placed cells, the clock tree wiring and the pins (header and payload in on the west edge, payload out and verdict on the east edge, AHB and clocks north, scan south). The ECO of Release 1.1 adds two cells and changes nothing that it shows, and the 1.2 GHz grade keeps the same outline, pins and macros. runs/layout_routed.png, runs/layout_cft_1200_routed.png and runs/layout_cft_1200_spare_routed.png show the signal wiring of Release 1.0, of the grade and of the spare layout, and runs/spare_clusters.png shows the 42 spare clusters over the logic band with the 20 um circle that each covers.
+
+## Release 2.1
+
+Release 2.1 is the grade of Release 2.0 with spare cells, `cft_1200_spare`: the same RTL, function, constraints, limits, slot and targets, with 42 clusters of 15 spare cells (two NAND2, two NOR2, two inverters, an AOI22, an XOR2, two buffers, the hold delay cells HB2xp67 and HB4xp67, a plain D flop on the `clk` tree, and a tie-high and a tie-low) on a 7 by 6 grid over the logic band, so that a late functional fix can be made in metal alone. A stage of its own (flow/spares.tcl) finds the band and the macros by query, places each cluster at the nearest free row place to its tile's centre after the scan stitch and before detailed placement, ties the inputs, leaves the outputs open, locks every spare and makes the gates and ties `dont_touch`. The tree takes its padding from the routed edge flops and insertion that it predicts (spare/layout_settings.tcl). A spare check (scripts/spare_check.tcl) holds the clusters, their places, ties and clock, and the 20 um coverage on the final layout. Release 2.1 also has a bench patch of its own (spare/bench.patch): `test=ahb` now reaches the access-time window right after a core access, and `test=collide` reaches its intended case at every seed from 1 to 60 at 833 and 943 ps (run record Release 2.1).
+
+Figures come from the release run of Release 2.1 (`release-4` in runs/runs.rst): a fresh clone of commit 8c2ad31 with an empty build folder, where `make signoff` (55 minutes) rebuilt and signed off every release, with SIGNOFF PASS on `cft` (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), `cft_eco1`, `cft_1200` and `cft_1200_spare` (30 passed each; not applicable: antenna, rebuilt, levels, faults), and every own script passed on the four layouts, the spare check and `test=collide` at seeds 1 to 60 included. The DEF, netlist, abstract, constraints and Liberty views of Releases 1.0, 1.1 and 2.0 equal those of their release run `release-3` byte for byte, and their SPEF and GDS differ only in date fields. The spare layout equals that of `spare-1` byte for byte. `signoff run --release` then passed on all four configurations. Later commits change only records and documents. Worst slack of the spare layout by corner and mode, from sign-off:
+
+| Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
+|---|---|---|---|---|---|---|
+| func | +54.3 ps | +165.9 ps | +196.8 ps | +21.6 ps | +12.1 ps | +6.9 ps |
+| shift | +4,884.8 ps | +4,885.4 ps | +4,890.3 ps | +20.4 ps | +12.1 ps | +6.9 ps |
+
+| Item | Target | Release 2.0 grade (`cft_1200`) | Release 2.1 (`cft_1200_spare`) | Source |
+|---|---|---|---|---|
+| Core clock | 833 ps | 833 ps | 833 ps | sign-off sdc |
+| Outline | die area 24,990 to 25,000 um2 (limits); the Release 1.0 slot | 128.952 x 193.860 um, 24,999 um2; ports, pins, pin order and outline unchanged against Release 1.0 | the same, and the same LEF as Release 1.0 byte for byte | sign-off goals and frozen |
+| Setup, both modes, every corner | no negative slack | +56.8 ps worst (func, SS) | +54.3 ps worst (func, SS) | sign-off slack |
+| Hold, both modes, every corner | no negative slack | +7.1 ps worst (FF) | +6.9 ps worst (FF) | sign-off slack |
+| Setup by class at SS (func) | no negative slack | registers +56.8, register to SRAM +68.7, SRAM to register +63.8, port in +81.9, port out +99.2, payload +614.4 ps | registers +57.1, register to SRAM +59.2, SRAM to register +54.0, port in +81.1, port out +88.0, payload +613.7 ps | clock report (SRAM classes are estimates) |
+| Vt mix | SLVT at most 32% of cells | 3.3% | 4.7% of 28,817 cells, and 4.7% of the 28,271 without spares | own checks |
+| Header to verdict | at most 11 cycles | 9 | 9 | bench, `bench_max_latency_cycles` |
+| Throughput | at least 600 M headers/s | 600.2 M headers/s | 600.2 M headers/s | bench, `throughput_mhps` |
+| Clock insertion | at most 350 ps at every flop and SRAM clock pin | 343.1 ps (clk), 328.4 ps (hclk) at SS | 341.4 ps (clk, spare flops counted), 329.1 ps (hclk) at SS | clock report |
+| Skew | at most 80 ps across flops and SRAM clock pins | 67.0 ps (clk), 1.6 ps (hclk) at SS | 58.7 ps (clk, spare flops counted), 1.3 ps (hclk) at SS | clock report (SRAM pins are estimates) |
+| Edge arrivals | port and pass-through flops at 280 to 320 ps | 305.2 to 314.6 ps (clk), 307.6 to 309.2 ps (hclk) at SS | 306.3 to 314.9 ps (clk), 308.5 to 309.9 ps (hclk) at SS; spare flops, in no edge group, at 306.7 to 315.0 ps | clock report |
+| Hold buffers | under 10% of cell area; grade budget 8% | 3,607 buffers, 6.00% of cell area | 3,482 buffers, 5.74% of cell area, 5.81% without spares | own checks, hold report |
+| Static IR drop | at most 3% per rail, SRAMs at 3.4 and 2.3 mW | 1.70% (VDD), 2.39% (VSS) | 1.53% (VDD), 2.55% (VSS) | sign-off ir (SRAM power is an estimate) |
+| Power at TT | figure only | 131.8 mW | 132.2 mW | sign-off power, workload run |
+| Size | 60,000 cells (limits) | 28,573 placed, 21,495 synthesized | 28,271 placed and 630 spare cells (61.2 um2) apart, 21,495 synthesized | sign-off size, own checks |
+| Spare clusters | about 40 on a grid over the band less the macros; every cell of the band within 20 um of one; each spare within 1 um of its place | none | 42 clusters of 15 cells on 7 by 6 tiles of 18.1 by 17.8 um; worst cell 12.6 um from its cluster; every spare at 0.000 um from its place | spare check |
+| `test=collide` at seeds 1 to 60 | no miss at 833 and 943 ps | seeds 11, 22, 54 (833 ps) and 34, 40 (943 ps) miss | no miss | `make spare-collide-seeds` |
+
+The own checks count no tie cells, so their 28,817 cells hold 546 of the 630 spares. The spares are not logic added to reach a size: they serve a later fix, and the size figures count them apart. How a metal-only fix may use them, and the table of clusters with their places and tie nets, are in the integration notes (Gannett-CFT integration notes, Spare cells).
 
 ## Release 2.0
 
@@ -48,6 +81,13 @@ The targets of 4 added and 13 removed count the fillers beside and under the new
 
 ## Status
 
+Closed in Release 2.1:
+
+- The spare layout `cft_1200_spare` signs off at 833 ps in the Release 1.0 slot, with the grade's limits and its frozen check of ports, pins, pin order and outline, and every own script passes on it: the clock report at SS, TT and FF in function mode and FF in shift mode (spare flops counted in insertion and skew, in no edge group), own checks, the hold-buffer report, scan shift through all 16 chains (the spare flops listed as unscanned with their reason), the four-state reset simulation, the equivalence of the routed netlist to the grade's RTL, and the spare check.
+- The tree's padding is chosen by the predicted routed edge flops and insertion (review finding S1), and Release 2.0 still rebuilds byte for byte from its own settings.
+- The spare check fails on a layout with a spare moved by 1.5 um and on one with a missing delay cell (`make spare-check-bad`, in CI), and the scan simulation fails on a flop off the chains without a reason.
+- The Release 2.1 bench reaches the access-time window right after a core access in the sign-off run `test=ahb`, which fails on a faulty bridge (`make spare-bench-bad`, in CI), and `test=collide` reaches its intended case at seeds 1 to 60 at 833 and 943 ps. Release 2.0 keeps its own bench.
+
 Closed in Release 2.0:
 
 - The grade `cft_1200` signs off at 833 ps in the Release 1.0 slot: SIGNOFF PASS with its frozen check of ports, pins, pin order and outline against the Release 1.0 DEF, and every own script passes on its layout (clock report at SS, TT and FF in function mode and FF in shift mode, own checks, hold-buffer report, scan shift through all 16 chains, four-state reset simulation, and our equivalence run of the routed netlist against the grade's RTL).
@@ -61,31 +101,34 @@ Closed in Releases 1.0 and 1.1 and still so: sign-off at the limits fixed at RTL
 Open, with the best figure and cause:
 
 - The timing views state the hold of a rising `hsel` stricter than the routed timing: 8.5 to 14.3 ps in Releases 1.0 and 1.1 (174 of 177 read-back items match), and 3.7 ps at TT and 4.3 ps at FF in the grade (175 of 177). The layout tool's timer, which writes the views, and OpenSTA treat the wire of that input net differently. The error is on the safe side, so the views stay as they are and `make read-back` stays out of `make signoff`.
-- The global route leaves one gcell edge over its adjusted capacity in Releases 1.0 and 1.1 and two in the grade, with free tracks, beside the backend macros (`u_ram_b1`, and in the grade also `u_ram_b0`), where payload outputs cross them. Every detailed route is clean. The pins behind the backend macros are the cause, and the frozen outline has no room to move the macros.
+- The global route leaves one gcell edge over its adjusted capacity in Releases 1.0, 1.1 and 2.1 and two in the grade, with free tracks, beside the backend macros (`u_ram_b1`, and in the grade also `u_ram_b0`), where payload outputs cross them. Every detailed route is clean. The pins behind the backend macros are the cause, and the frozen outline has no room to move the macros.
 - Two mutants survive the bench (the bridge's request guard on `core_ready`, and the load enable of the verdict's setting field), within the bars (29 of 30 and 19 of 20 caught), on every RTL. doc/verification.rst says why no test at the ports shows them.
-- The locked bench's `test=collide` run fails its own stimulus check (a directed header that does not reach its intended case) at some seeds other than the one that sign-off runs: seeds 34 and 40 at 943 ps, and 11, 22 and 54 at 833 ps, out of seeds 1 to 60. The cause lies in the stimulus, not in the period or the design, and the bench is locked.
-- No locked run issues an AHB transfer on its own in the cycle right after a core access ends, so the wider access-time window of that cycle is stated in the interface but not reached by the check.
+- The locked bench, which Releases 1.0 to 2.0 keep, still misses the intended case of `test=collide` at some seeds other than sign-off's (34 and 40 at 943 ps, 11, 22 and 54 at 833 ps, of seeds 1 to 60), and none of its runs reaches the access-time window right after a core access. The Release 2.1 bench fixes both. The cause of the misses lies in the stimulus, not in the design.
+- The spare layout's tree came out later than its tree step predicted: edge flops at 306.3 to 314.9 ps against 303.1 to 307.8 ps, and an insertion of 341.4 ps against 334.2 ps, so its smallest margin is 5.1 ps to the top of the window, not 12.2 ps. One delay buffer moves every arrival by 22 ps, and five would have put the edge flops near 280 ps, so no padding does better.
+- No metal-only fix has been made on the spares yet. Their ties, places and clock are checked, and their use is stated in the integration notes, but a fix routed to them is the next release's work.
 - A hashed NO_BACKEND verdict does not carry its backend-map index, since bits 44:36 stay zero as Release 1.1 asks, so the slow path hashes the connection ID itself in that case.
-- Hold at FF has 4.8 ps of slack in Releases 1.0 and 1.1 and 7.1 ps in the grade, and the SRAM clock leads are figures on the macros' typical-only view, so they are estimates. Flat timing at the chip may read hold inside the block a few ps worse than the block alone.
-- The grade's `clk` insertion at SS is 343.1 ps, 6.9 ps inside the limit of 350 ps, since its edge flops are aimed near the middle of their window.
+- Hold at FF has 4.8 ps of slack in Releases 1.0 and 1.1, 7.1 ps in the grade and 6.9 ps in the spare layout, and the SRAM clock leads are figures on the macros' typical-only view, so they are estimates. Flat timing at the chip may read hold inside the block a few ps worse than the block alone.
+- The `clk` insertion at SS is 343.1 ps in the grade and 341.4 ps in the spare layout, 6.9 and 8.6 ps inside the limit of 350 ps.
 - The register map gives the tick of `TICK` at reset as 0.25 s, which holds at 943 ps. The grade's section of the interface gives 0.221 s at 833 ps and the value for 0.25 s.
 - The functional limits that the specification states stand: IPv6 connection IDs that end beyond frame byte 75 get TRUNCATED, a false 27-bit tag hit is taken as a migration, and the age sweep of a bank stops while every header reads that bank.
 
-RTL freeze: the RTL of Release 1.0 is frozen at commit d10819a, the last change to rtl/. Release 1.1 changes it only through eco/rtl.patch, and Release 2.0 not at all.
+RTL freeze: the RTL of Release 1.0 is frozen at commit d10819a, the last change to rtl/. Release 1.1 changes it only through eco/rtl.patch, and Releases 2.0 and 2.1 not at all.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: the document check and its bad case; the function checks (lock, design, bench, coverage, mutants) of Releases 1.0 and 1.1 and of the grade, and the grade's bench on its two faulty RTL changes; the Release 1.0 flow through placement with the floorplan checks, equivalence of the placed netlist and the early sign-off; then the same for the grade from the Release 1.0 floorplan. In a fresh clone of commit bb5c3c8 with an empty HOME, its 17 steps passed in 9.1 minutes. |
+| `make ci` | The test command, which `.ci/run` calls: the document check and its bad case; the function checks (lock, design, bench, coverage, mutants) of Releases 1.0 and 1.1 and of the grade, and the grade's bench on its two faulty RTL changes; the Release 1.0 flow through placement with the floorplan checks, equivalence of the placed netlist and the early sign-off; then the same for the grade from the Release 1.0 floorplan, and for the spare layout with its bench on faulty RTL, the spare check and its bad layouts. Its 26 steps are in scripts/ci.sh. |
 | `make gds views` | The flow to the routed database, GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC, under build/cft/ |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cft.toml` and the project's own checks (clock report, own checks, hold-buffer report, scan shift simulation, four-state reset simulation); then the Release 1.1 ECO, `signoff run signoff/cft_eco1.toml` and the same checks on its layout; then the grade, `signoff run signoff/cft_1200.toml` and the same checks with the equivalence of its routed netlist |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cft.toml` and the project's own checks (clock report, own checks, hold-buffer report, scan shift simulation, four-state reset simulation); then the Release 1.1 ECO, `signoff run signoff/cft_eco1.toml` and the same checks on its layout; then the grade, `signoff run signoff/cft_1200.toml` and the same checks with the equivalence of its routed netlist; then the spare layout, `signoff run signoff/cft_1200_spare.toml`, the same checks with the spare check, and `test=collide` at seeds 1 to 60 |
 | `make eco1-views`, `make eco1-checks` | The ECO's patched sources, resynthesis, layout ECO, extraction, GDS and views under build/cft/eco1/, and the own checks on its layout with the equivalence of its netlist to the patched RTL |
 | `make grade-views`, `make grade-checks` | The grade's patched sources, flow and views under build/cft_1200/, and the own checks on its layout with the equivalence of its routed netlist to the grade's RTL |
+| `make spare-views`, `make spare-checks` | The spare layout's sources, flow and views under build/cft_1200_spare/, and the own checks on its layout with the spare check and the equivalence of its routed netlist to the grade's RTL |
+| `make spare-collide-seeds`, `make spare-table`, `make spare-map` | `test=collide` at seeds 1 to 60 at 833 and 943 ps with the Release 2.1 bench; the spare table of the integration notes (doc/spare_table.rst) and runs/spare_clusters.png from the final DEF |
 | `make grade-baseline` | The Release 1.0 layout timed against the grade's constraints, by path class and with its worst paths |
 | `make read-back`, `make pin-table` | The hand-off views read back against the routed design, and the pin, strap and scan tables of the integration notes |
-| `make own-script-tests`, `make grade-bench-bad`, `make docs-check-bad` | Each own check run on its bad case in tests/cases, which it must fail |
-| `make picture-routed`, `make grade-picture` | doc/layout.png and runs/layout_routed.png from the final DEF (OpenROAD and ImageMagick), and runs/layout_cft_1200_routed.png from the grade's |
+| `make own-script-tests`, `make grade-bench-bad`, `make spare-bench-bad`, `make spare-check-bad`, `make docs-check-bad` | Each own check run on its bad case in tests/cases, which it must fail |
+| `make picture-routed`, `make grade-picture`, `make spare-picture` | doc/layout.png and runs/layout_routed.png from the final DEF (OpenROAD and ImageMagick), runs/layout_cft_1200_routed.png from the grade's and runs/layout_cft_1200_spare_routed.png from the spare layout's |
 
 The project needs the machine's `signoff` command, which alone decides sign-off (only `SIGNOFF PASS` counts), and the synthesis, layout, simulation and equivalence tools that tools/README.rst names, with OpenROAD, Verilator, KLayout, docutils, ImageMagick (pictures only) and the ASAP7 platform of OpenROAD-flow-scripts.
 
@@ -100,6 +143,7 @@ The project needs the machine's `signoff` command, which alone decides sign-off 
 | flow/ | Layout scripts by stage |
 | eco/ | The Release 1.1 ECO: RTL, model and bench patches, its design description, the layout script and its make rules |
 | grade/ | The 1.2 GHz grade: its design description, bench patch, layout settings and make rules |
+| spare/ | The spare layout of Release 2.1: its design description, bench patch, layout settings and make rules |
 | tools/ | Tool commands, the synthesis script and tool notes |
 | scripts/ | The project's own checks and helpers |
 | signoff/ | Sign-off configurations and locked limits |
