@@ -26,8 +26,21 @@ proc finish {} {
     exit [expr {$misses ? 1 : 0}]
 }
 
-say "Spare check of $::env(SPARE_DEF) against $::env(SPARE_PLAN)"
-foreach file [list $::env(SPARE_DEF) $::env(SPARE_PLAN)] {
+# MODE
+# A database is read instead of the DEF when one is given, and only a
+# database carries dont_touch. A database or a list of used spares turns on
+# the check of spares in use, with an empty list when none is given.
+set from_db [expr {[info exists ::env(SPARE_DB)] && $::env(SPARE_DB) ne ""}]
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set with_list [expr {$from_db || $used_file ne ""}]
+set layout [expr {$from_db ? $::env(SPARE_DB) : $::env(SPARE_DEF)}]
+
+say "Spare check of $layout against $::env(SPARE_PLAN)"
+set files [list $layout $::env(SPARE_PLAN)]
+if {$used_file ne ""} {
+    lappend files $used_file
+}
+foreach file $files {
     if {![file readable $file]} {
         judge file 0 "$file cannot be read"
     }
@@ -83,13 +96,56 @@ dict for {cluster cells} $clusters {
 judge plan 1 [format "%d clusters, %d cells, %d by %d tiles at a pitch of %.3f by %.3f um" \
     [dict size $clusters] $cell_total $columns $tiers $pitch_x $pitch_y]
 
-# LAYOUT
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
+# USED SPARES
+set listed {}
+if {$with_list} {
+    set planned {}
+    dict for {cluster cells} $clusters {
+        foreach cell $cells {
+            dict set planned [lindex $cell 0] 1
+        }
+    }
+    if {$used_file ne ""} {
+        set line_number 0
+        set input [open $used_file]
+        foreach line [split [read $input] \n] {
+            incr line_number
+            set line [string trim [regsub {#.*} $line ""]]
+            if {$line eq ""} continue
+            if {![regexp {^\S+$} $line]} {
+                judge list 0 "line $line_number does not parse: $line"
+            } elseif {![dict exists $planned $line]} {
+                judge list 0 "line $line_number names $line, which is not a planned spare"
+            } else {
+                dict set listed $line 1
+            }
+        }
+        close $input
+        if {$misses} {
+            finish
+        }
+        if {[dict size $listed]} {
+            judge list 1 "[dict size $listed] used spares listed in $used_file: [join [dict keys $listed] {, }]"
+        } else {
+            judge list 1 "$used_file lists no spare, so no spare may be in use"
+        }
+    } else {
+        judge list 1 "no list of used spares, so no spare may be in use"
+    }
 }
-if {[catch {read_def $::env(SPARE_DEF)} message]} {
-    judge file 0 "$::env(SPARE_DEF) does not read: $message"
+
+# LAYOUT
+if {$from_db} {
+    set failed [catch {read_db $layout} message]
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    set failed [catch {read_def $layout} message]
+}
+if {$failed} {
+    judge file 0 "$layout does not read: $message"
     finish
 }
 set block [ord::get_db_block]
@@ -224,13 +280,22 @@ proc reaches_clock {net} {
     return 0
 }
 
+# A spare is in use when an input sits on a net other than its own ties or
+# an output drives a net. With a list, every spare in use must be listed and
+# every listed spare must be in use. An input on no net is a fault either way.
 set inputs 0
 set outputs 0
 set clocks 0
 set bad_pins 0
+set bad_uses 0
+set in_use {}
 dict for {name cluster} $spares {
     set inst [$block findInst $name]
     set ties [list ${cluster}_one ${cluster}_zero]
+    set is_listed [dict exists $listed $name]
+    set uses 0
+    set input_pins {}
+    set output_pins {}
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -238,30 +303,63 @@ dict for {name cluster} $spares {
         set net [$iterm getNet]
         set net_name [expr {$net eq "NULL" ? "none" : [$net getName]}]
         if {[$iterm isOutputSignal]} {
+            lappend output_pins "[$mterm getName] $net_name"
             switch [[$inst getMaster] getType] {
                 CORE_TIEHIGH { set wanted ${cluster}_one }
                 CORE_TIELOW { set wanted ${cluster}_zero }
                 default { set wanted none }
             }
-            incr outputs
-            if {$net_name ne $wanted} {
+            if {$net_name eq $wanted} {
+                incr outputs
+            } elseif {$with_list && $net ne "NULL"} {
+                incr uses
+            } else {
                 incr bad_pins
                 judge output 0 "$pin is on net $net_name, not $wanted"
             }
-        } elseif {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
-            incr clocks
-            if {$net eq "NULL" || ![reaches_clock $net]} {
+            continue
+        }
+        lappend input_pins "[$mterm getName] $net_name"
+        if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+            if {$is_listed} continue
+            if {$net ne "NULL" && [reaches_clock $net]} {
+                incr clocks
+            } else {
                 incr bad_pins
                 judge input 0 "$pin is on net $net_name, which does not reach $clock_port through buffers"
             }
-        } else {
+        } elseif {$net_name in $ties} {
             incr inputs
-            if {$net_name ni $ties} {
-                incr bad_pins
-                judge input 0 "$pin is on net $net_name, not a tie net of $cluster"
-            }
+        } elseif {$with_list && $net ne "NULL"} {
+            incr uses
+        } else {
+            incr bad_pins
+            judge input 0 "$pin is on net $net_name, not a tie net of $cluster"
         }
     }
+    if {!$with_list} continue
+
+    set master [[$inst getMaster] getName]
+    set pins [join [concat $input_pins $output_pins] {, }]
+    if {$from_db} {
+        append master [expr {[$inst isDoNotTouch] ? ", dont_touch" : ", not dont_touch"}]
+    }
+    if {$uses} {
+        dict set in_use $name $cluster
+    }
+    if {$uses && $is_listed} {
+        judge used 1 "$name ($master) is listed, pins $pins"
+    } elseif {$uses} {
+        incr bad_uses
+        judge used 0 "$name ($master) is used but not listed, pins $pins"
+    } elseif {$is_listed} {
+        incr bad_uses
+        judge used 0 "$name ($master) is listed but not used, pins $pins"
+    }
+}
+if {$with_list && !$bad_uses} {
+    judge used 1 [expr {[dict size $in_use] ? "[dict size $in_use] spares in use, every one listed"
+        : "no spare is in use"}]
 }
 if {!$bad_pins} {
     judge pins 1 "$inputs inputs tied in their own cluster, $clocks flop clocks on the $clock_port tree,\
@@ -269,10 +367,11 @@ if {!$bad_pins} {
 }
 
 # TIE NETS
+# A tie net carries its own tie cell and inputs of its own cluster, nothing else.
 set bad_ties 0
 set present [lsort -unique [dict values $spares]]
 foreach cluster $present {
-    foreach net_name [list ${cluster}_one ${cluster}_zero] {
+    foreach {net_name tie_type} [list ${cluster}_one CORE_TIEHIGH ${cluster}_zero CORE_TIELOW] {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
             incr bad_ties
@@ -283,16 +382,68 @@ foreach cluster $present {
             incr bad_ties
             judge tie 0 "$net_name reaches the port [$bterm getName]"
         }
+        set driven 0
         foreach iterm [$net getITerms] {
-            set name [[$iterm getInst] getName]
-            if {[dict exists $spares $name] && [dict get $spares $name] eq $cluster} continue
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[dict exists $spares $name] && [dict get $spares $name] eq $cluster} {
+                if {![$iterm isOutputSignal]} continue
+                if {[[$inst getMaster] getType] eq $tie_type} {
+                    set driven 1
+                    continue
+                }
+            }
             incr bad_ties
             judge tie 0 "$net_name carries $name/[[$iterm getMTerm] getName]"
+        }
+        if {!$driven} {
+            incr bad_ties
+            judge tie 0 "$net_name is not driven by its cluster's tie cell"
         }
     }
 }
 if {!$bad_ties} {
     judge ties 1 "[expr {2 * [llength $present]}] tie nets carry their own cluster's cells only"
+}
+
+# DONT_TOUCH
+# Held on every tie net and on every unused gate and tie cell. Spare flops
+# stay free for the tree builder.
+if {$from_db} {
+    set loose 0
+    set held_nets 0
+    foreach cluster $present {
+        foreach net_name [list ${cluster}_one ${cluster}_zero] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} continue
+            if {[$net isDoNotTouch]} {
+                incr held_nets
+            } else {
+                incr loose
+                judge touch 0 "$net_name is not dont_touch"
+            }
+        }
+    }
+    set held_cells 0
+    set free_flops 0
+    dict for {name cluster} $spares {
+        if {[dict exists $in_use $name]} continue
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] isSequential]} {
+            incr free_flops
+        } elseif {[$inst isDoNotTouch]} {
+            incr held_cells
+        } else {
+            incr loose
+            judge touch 0 "$name is not dont_touch"
+        }
+    }
+    if {!$loose} {
+        judge touch 1 "$held_nets tie nets and $held_cells unused gates and tie cells are dont_touch,\
+            $free_flops unused flops are not held to it"
+    }
+} elseif {$with_list} {
+    say [format "%-5s %-8s %s" NOTE touch "dont_touch was not checked, because a DEF does not carry it"]
 }
 
 # COVERAGE

@@ -73,16 +73,24 @@ spare-checks: spare-source
 
 # SPARE CHECK
 # Every planned cluster complete and in place, inputs tied, outputs open, and
-# every cell of the logic band near a cluster.
+# every cell of the logic band near a cluster. A metal fix names the spares
+# that it connects in SPARE_CHECK_USED. A database goes to the layout tool,
+# since no other tool reads it, and is also checked for dont_touch. A DEF
+# goes to openroad and carries no dont_touch.
 SPARE_CHECK_DEF ?= $(SPARE_BUILD)/dplace.def
+SPARE_CHECK_DB ?=
+SPARE_CHECK_USED ?=
 SPARE_PLAN := $(SPARE_BUILD)/spares.plan
 SPARE_CHECK = SPARE_PLAN=$(SPARE_PLAN) openroad -exit -no_splash scripts/spare_check.tcl
+SPARE_CHECK_ON_DB = SPARE_PLAN=$(SPARE_PLAN) $(LAYPNR) -exit -no_splash -threads 1 scripts/spare_check.tcl
+SPARE_CHECK_LIST = $(if $(SPARE_CHECK_USED),SPARE_USED=$(SPARE_CHECK_USED))
+SPARE_CHECK_OUT = $(if $(SPARE_CHECK_DB),$(SPARE_CHECK_DB:.odb=.spare_db),$(SPARE_CHECK_DEF:.def=.spare))
 
 spare-check:
-	SPARE_DEF=$(SPARE_CHECK_DEF) SPARE_REPORT=$(SPARE_CHECK_DEF:.def=.spare.rpt) \
-	    $(SPARE_CHECK) > $(SPARE_CHECK_DEF:.def=.spare.log) 2>&1 \
-	    || { cat $(SPARE_CHECK_DEF:.def=.spare.rpt); exit 1; }
-	@cat $(SPARE_CHECK_DEF:.def=.spare.rpt)
+	$(if $(SPARE_CHECK_DB),SPARE_DB=$(SPARE_CHECK_DB),SPARE_DEF=$(SPARE_CHECK_DEF)) $(SPARE_CHECK_LIST) \
+	    SPARE_REPORT=$(SPARE_CHECK_OUT).rpt $(if $(SPARE_CHECK_DB),$(SPARE_CHECK_ON_DB),$(SPARE_CHECK)) \
+	    > $(SPARE_CHECK_OUT).log 2>&1 || { cat $(SPARE_CHECK_OUT).rpt; exit 1; }
+	@cat $(SPARE_CHECK_OUT).rpt
 
 # A spare cell moved 1.5 um and a cluster without its HB4 delay cell, both
 # made from the placed layout, must each stop the spare check.
@@ -99,6 +107,25 @@ spare-check-bad:
 	done
 	@grep -E "^FAIL +place +spare_20_xor2 lies 1\.500 um" $(SPARE_BAD_DIR)/moved.rpt
 	@grep -E "^FAIL +cell +spare_20_hold_4 \(HB4xp67_ASAP7_75t_L\) is missing" $(SPARE_BAD_DIR)/missing.rpt
+
+# An input of spare_00_xor2 moved onto a register's output net, and a tie net
+# with its dont_touch cleared, both made from the routed database, must each
+# stop the spare check with the same list of used spares.
+SPARE_BAD_DB = $(or $(SPARE_CHECK_DB),$(SPARE_FINAL)/$(DESIGN).odb)
+
+.PHONY: spare-check-used-bad
+spare-check-used-bad:
+	@mkdir -p $(SPARE_BAD_DIR)
+	@for bad in unlisted_use tie_touchable; do \
+	    SPARE_CASE_DB=$(SPARE_BAD_DB) SPARE_CASE_OUT=$(SPARE_BAD_DIR)/$$bad.odb \
+	        $(LAYPNR) -exit -no_splash -threads 1 -log $(SPARE_BAD_DIR)/$$bad.make.log \
+	        tests/cases/spare_$$bad.tcl > /dev/null 2>&1 || { tail -20 $(SPARE_BAD_DIR)/$$bad.make.log; exit 1; }; \
+	    if SPARE_DB=$(SPARE_BAD_DIR)/$$bad.odb $(SPARE_CHECK_LIST) SPARE_REPORT=$(SPARE_BAD_DIR)/$$bad.rpt \
+	        $(SPARE_CHECK_ON_DB) > $(SPARE_BAD_DIR)/$$bad.log 2>&1; then \
+	        echo "the spare check passed the $$bad database"; exit 1; fi; \
+	done
+	@grep -E "^FAIL +used +spare_00_xor2 .* is used but not listed" $(SPARE_BAD_DIR)/unlisted_use.rpt
+	@grep -E "^FAIL +touch +spare_00_one is not dont_touch" $(SPARE_BAD_DIR)/tie_touchable.rpt
 
 # SPARE TABLE
 SPARE_TABLE_DEF ?= $(SPARE_FINAL)/$(DESIGN).def
