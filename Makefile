@@ -114,4 +114,5 @@ include flow/handoff.mk
 include eco/eco1.mk
 include grade/grade.mk
 include spare/spare.mk
+include metal_eco/metal_eco.mk
 include doc/docs.mk
