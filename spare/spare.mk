@@ -68,7 +68,7 @@ spare-checks: spare-source
 	done; \
 	$(SPARE_MAKE) equivalence EQUIVALENCE_NETLIST=$(SPARE_FINAL)/$(DESIGN).v \
 	    EQUIVALENCE_DIR=$(SPARE_FINAL)/equivalence || status=1; \
-	$(MAKE) --no-print-directory spare-check SPARE_CHECK_DEF=$(SPARE_FINAL)/$(DESIGN).def || status=1; \
+	$(MAKE) --no-print-directory spare-check SPARE_CHECK_DB=$(SPARE_FINAL)/$(DESIGN).odb || status=1; \
 	exit $$status
 
 # SPARE CHECK
