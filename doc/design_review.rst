@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and had only the requirements and the plan, and its sections on the 1.2 GHz grade and on spare cells were each reviewed once more before that work was built. The reviewers worked concrete cases through it and reported only faults they could show. The table keeps each fault, what the specification now says, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=collide``).
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and had only the requirements and the plan, and its sections on the 1.2 GHz grade, on spare cells and on the metal-only ECO were each reviewed once more before that work was built. The reviewers worked concrete cases through it and reported only faults they could show. The table keeps each fault, what the specification now says, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=collide``).
 
 First review
 ------------
@@ -178,3 +178,43 @@ The section of the plan on spare cells (Gannett-CFT plan, section "Spare cells")
      - medium
      - Release 2.1 has its own bench patch, applied only by its own rule, and a make target runs ``test=collide`` at seeds 1 to 60 at 833 and 943 ps with that bench and fails on any miss.
      - Release 2.0's bench unchanged byte for byte, and ``make spare-collide-seeds`` before and after (Gannett-CFT verification, Release 2.1 bench)
+
+Review of the metal-only ECO
+----------------------------
+
+The section of the plan on the metal-only ECO (Gannett-CFT plan, section "Metal-only ECO on the tape-out layout") was given, with the requirements, the whole plan and the built design's sources, to one reviewer who had no part in it. Five faults were shown, two of them blocking. The reviewer also found the timing risk overstated: the S8 paths into ``vrd_data`` had about 400 ps of setup slack at 833 ps, and the worst register path lies elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The ECO stops at its first rewire. Every spare tie net is ``dont_touch`` (84 in the Release 2.1 database), and the database refuses to disconnect an input from a ``dont_touch`` net, so freeing a spare input from its cluster's tie net fails. The plan cleared ``dont_touch`` on the gates only.
+     - blocking
+     - The ECO script clears ``dont_touch`` on the used cluster's tie nets for the edit, sets it again, and logs both.
+     - The ECO script's log (``spare_20_one`` and ``spare_20_zero`` cleared and set again), and the spare check on the ECO database, which finds the 84 tie nets ``dont_touch`` and every unused input tied, with its bad case of a tie net without ``dont_touch`` (``make spare-check-used-bad``)
+   * - M2
+     - The locked bench of Release 1.1 rejects the new function. Its field rule holds every NO_BACKEND verdict to zero in bits 59:33, and ``test=no_backend`` sends at least 80 hashed unmapped flows, so with the set in bits 44:36 the bench and the gate-level runs fail. A bench patch that only adds a case leaves that rule in force.
+     - blocking
+     - The Release 2.2 bench patch replaces that one rule in its copy: bits 59:45 and 35:33 zero, bits 44:36 the session set when bit 32 is 0 and zero when it is 1. The record names the locked check that changed and why, and the interface has a Release 2.2 entry.
+     - Sign-off bench and gate-level runs of ``cft_1200_eco1``, and the Release 2.2 bench on the Release 2.1 RTL, which must fail (``make metal-eco-bench-bad``, in CI)
+   * - M3
+     - The ECO changes V1, which the notes left out of a metal fix, and nothing checked it. ASAP7 pins are on M1 and signals route on M2 to M7, so every cut or new connection changes a V1 via, while ``base_layers`` compares only cells and places.
+     - high
+     - The frozen table names M1 unless the check counts a V1 landing on a cell pin as an M1 change. It does count them, so the table names no layer and the record shows the check's lines. The notes say that a metal fix changes V1 to M7 and leaves M1 wiring, and the record lists the changed layers from a DEF comparison.
+     - Run record Release 2.2 ECO: the frozen check's M1 lines and the layer list of ``scripts/def_layers.py`` (no M1 wire changed)
+   * - M4
+     - Names from a new synthesis do not name the routed nets. The Release 1.1 ECO found its pins through repair buffer nets and numbered nets, which a patched synthesis numbers anew, so a name could find nothing or an unrelated net.
+     - medium
+     - The script starts from register instances in the routed database, walks past repair buffers, and stops unless it finds exactly nine mask pins. The resynthesis is only the reference of equivalence.
+     - The ECO script's log (nine mask pins on one buffer net), and equivalence of the routed netlist to the patched RTL
+   * - M5
+     - The build folder was already taken. The spare build runs a second make in which the Release 1.1 rules claim ``build/cft_1200_spare/eco1/``, so one stray target overwrites the Release 2.2 sources or layout.
+     - low
+     - Release 2.2 builds under ``build/cft_1200_spare/metal_eco/`` with ``metal-eco-*`` targets.
+     - ``make signoff`` from a clean checkout, which builds all five configurations, with Releases 1.0 to 2.1 rebuilt byte for byte

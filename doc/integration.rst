@@ -154,7 +154,7 @@ that needs a new cell or a moved one:
 - Any spare cell of any cluster. An input is freed by cutting it from its tie net and joining it to the fix's net. An unused input stays on its tie net, and an output that the fix does not use stays open.
 - The spare flop as a new register. Its clock pin is already a sink of the ``clk`` tree at 306.7 to 315.0 ps at SS, so it needs no tree change. It has no scan, so a fix that adds state leaves it off the chains.
 - The cluster's two buffers for a long wire, and its ``HB2xp67`` and ``HB4xp67`` for hold on a new short path. A fix that feeds a spare flop from an existing flop is such a path, and hold at FF inside the block has about 7 ps of slack with about 52 ps of ``clk`` skew.
-- Routing on M2 to M7 and the vias between them, within the layer plan. The straps on M8 and M9 and the pins stay as they are.
+- Routing on M2 to M7 and vias V1 to V6, within the layer plan. Cell pins lie on M1, so every new or cut connection lands a V1 via on a pin: a metal fix changes V1 to M7 and leaves the M1 wiring as it is. The straps on M8 and M9 and the pins stay as they are.
 
 Every path that a fix adds or changes is timed at SS for setup and at FF for
 hold, in both modes and on extracted parasitics, before the fix is accepted.

@@ -153,7 +153,7 @@ Verdict port
      - tuple_set
      - Set of the tuple index that holds, or would hold, this header's tuple
 
-A NO_BACKEND verdict (code 14) carries bits 32:0 as a tracked verdict does: ``decoded``, ``server_id``, ``setting``, ``cid_length`` and ``tuple_set``. Its bits 59:33 are zero, because no session was read into the verdict or written. The slow path that installs the missing backend-map entry can then take the server ID from the verdict without decoding the connection ID again. Release 1.0 gives zeros in bits 32:0 of a NO_BACKEND verdict.
+A NO_BACKEND verdict (code 14) carries bits 32:0 as a tracked verdict does: ``decoded``, ``server_id``, ``setting``, ``cid_length`` and ``tuple_set``. Its bits 59:33 are zero, because no session was read into the verdict or written. The slow path that installs the missing backend-map entry can then take the server ID from the verdict without decoding the connection ID again. Release 1.0 gives zeros in bits 32:0 of a NO_BACKEND verdict. From Release 2.2 on, a NO_BACKEND verdict whose index came from the hash also carries that index in bits 44:36 (Release 2.2 below).
 
 For the other slow-path codes (8 to 13 and 15) only side and code are meaningful and bits 59:0 are zero.
 
@@ -412,3 +412,31 @@ The 1.2 GHz grade (``cft_1200``) is the same block with ``clk`` at 0.833 ns. Its
 After a core reset the grade therefore ticks every 0.221 s, and the idle timeout of 120 ticks lasts 26.5 s, until software writes ``TICK`` and ``TIMEOUT``. With ``TICK`` at 0x11E377 a tick lasts 300,120,064 cycles, which is 0.250 s at 0.833 ns. The 16 ns reset is still eight ``hclk`` cycles, and the core still finishes a request that a fabric reset cut short well inside it (about 12 ``clk`` cycles, 10.0 ns).
 
 At 0.833 ns an AHB transfer on its own takes, from its address phase to the end of its data phase, 7 ``hclk`` cycles for a register and 8 or 9 for a map word while the bridge is idle. A transfer whose address phase comes in the cycle right after the previous core access ended can wait one cycle more, until the bridge sees that access's acknowledge fall, so the windows are 7 to 8 and 8 to 10 in that cycle.
+
+Release 2.2
+-----------
+
+Release 2.2 (``cft_1200_eco1``) is the 1.2 GHz grade with one change to the verdict. A NO_BACKEND verdict with ``decoded`` = 0 carries the session set of its lookup in bits 44:36, the field that holds the session location of a tracked verdict. For such a header the backend-map index is that set, so the slow path can install the missing entry without hashing the connection ID itself.
+
+.. list-table:: NO_BACKEND verdict, bits 59:0
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bits
+     - ``decoded`` = 0 (index from the hash)
+     - ``decoded`` = 1 (index from ``server_id``)
+   * - 59:45
+     - zero
+     - zero
+   * - 44:36
+     - session set of the lookup, the backend-map index
+     - zero (the index is ``server_id`` bits 8:0, verdict bits 24:16)
+   * - 35:33
+     - zero
+     - zero
+   * - 32:0
+     - as in Release 1.1
+     - as in Release 1.1
+
+Every other code, port, register, counter and the cycle timing are those of the grade.
+
