@@ -14,7 +14,7 @@ METAL_ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load
 METAL_ECO_TARGETS := metal-eco-synth metal-eco metal-eco-views metal-eco-equivalence metal-eco-own-checks \
     metal-eco-read-back
 
-.PHONY: metal-eco-source metal-eco-checks $(METAL_ECO_TARGETS)
+.PHONY: metal-eco-source metal-eco-checks metal-eco-table metal-eco-layers metal-eco-picture $(METAL_ECO_TARGETS)
 
 ifneq ($(BUILD),$(SPARE_BUILD))
 
@@ -47,6 +47,24 @@ metal-eco-checks: metal-eco-source spare-source $(SPARE_KEPT_FLOORPLAN)
 	$(MAKE) --no-print-directory spare-check SPARE_CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN).odb \
 	    SPARE_CHECK_USED=$(METAL_ECO_BUILD)/metal_eco.used_spares.txt || status=1; \
 	exit $$status
+
+# RECORDS
+# The spare table from the ECO layout, which marks the spares in use, and the
+# wiring that changed against the Release 2.1 layout, layer by layer.
+metal-eco-table:
+	$(MAKE) --no-print-directory spare-table SPARE_TABLE_DEF=$(METAL_ECO_FINAL)/$(DESIGN).def
+
+metal-eco-layers:
+	python3 scripts/def_layers.py --start $(SPARE_FINAL)/$(DESIGN).def --final $(METAL_ECO_FINAL)/$(DESIGN).def
+
+# The touched nets, highlighted over the placed cells. Highlights need the
+# viewer's window, which runs off screen.
+metal-eco-picture:
+	printf 'source metal_eco/picture.tcl\nexit\n' > $(METAL_ECO_BUILD)/picture_run.tcl
+	PICTURE_DEF=$(METAL_ECO_FINAL)/$(DESIGN).def PICTURE_NETS=$(METAL_ECO_BUILD)/metal_eco.touched_nets.txt \
+	    PICTURE_SPARES=$(METAL_ECO_BUILD)/metal_eco.used_spares.txt PICTURE_PNG=runs/metal_eco_nets.png PICTURE_WIDTH=700 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(METAL_ECO_BUILD)/picture_run.tcl > $(METAL_ECO_BUILD)/picture.log 2>&1
+	magick runs/metal_eco_nets.png -colors 64 PNG8:runs/metal_eco_nets.png
 
 else ifneq ($(FINAL),$(METAL_ECO_FINAL))
 
