@@ -372,6 +372,91 @@ Spare cells
 
 The spare cells drive nothing, so the function is that of the grade. Our equivalence run proves the routed netlist of the spare layout equal to the grade's RTL with the spares in it, and sign-off's netlist runs take the routed netlist through the twelve runs. The spare check (``make spare-check``) reads a layout and the planned places that the spare stage wrote, and fails where a cluster is missing or incomplete, a spare cell lies more than 1 um from its planned place, a spare input is not on its cluster's tie net (the flop's clock must reach ``clk`` through the tree's buffers), a spare output is connected, a tie net carries anything but its cluster's inputs, or a logic cell of the band has no cluster within 20 um. It is seen to fail on a layout with one spare cell moved by 1.5 um and on one with a cluster's HB4xp67 removed (``make spare-check-bad``). The scan simulation lists every flop off the chains with its reason (the synchronizer flops and the spare flops) and fails on a flop off the chains without one, as it does on tests/cases/scan_flop_unscanned.v.
 
+Release 2.2 bench
+-----------------
+
+In Release 2.2 a NO_BACKEND verdict whose index came from the hash (``decoded`` 0) carries the session set of its lookup in bits 44:36 (Gannett-CFT interface, Release 2.2). The model and bench changes are patches of their own, applied after those of Release 2.1 and only to the Release 2.2 sources, so every earlier release keeps its bench. The model sets bits 44:36 of such a verdict to its CID set, so the model comparison covers all 96 bits as before.
+
+The locked Release 1.1 field rule holds every NO_BACKEND verdict to zeros in bits 59:33. The new function puts the set in bits 44:36, which that rule forbids, and ``test=no_backend`` alone sends a few hundred hashed unmapped flows, so every run would fail (the set is 0 once in 512). The Release 2.2 bench patch replaces that one rule and nothing else:
+
+- Bits 59:45 and 35:33 of a NO_BACKEND verdict must be zero.
+- With bit 32 at 0, bits 44:36 must equal the header's session set. The bench takes it from the header alone, with the parser and CID hash of the reference functions that the field rule already uses, under the configuration that matched bits 32:0.
+- With bit 32 at 1, bits 44:36 must be zero.
+
+The checks of bits 32:0 and of the other slow-path codes are unchanged.
+
+``test=no_backend`` gains a directed case in twelve sets. These are the ten sets whose map entry the bench leaves invalid, and sets 0 and 511, whose entries are cleared for the case, so that every bit of the field is checked at 1 and at 0. In each set a hashed unmapped header (an ID that cannot be decoded, or one of 512 or above, in turn) follows a tracked header of another set and comes right before a decoded unmapped header whose session set is the complement. A set left over from the header before, or a decoded verdict that keeps its set, then shows in the field. The entries of sets 0 and 511 are then written back at the index that bits 44:36 give, and each header must come back NEW with the written port and backend. The tracked header draws its own server ID and avoids 0 and 511, because the bench's ``pick_sid_valid`` returns 0 at every call under the simulator. The simulator builds a function whose ``return`` follows a ``do``-``while`` loop so that it returns 0 (we saw it in the generated code and in a small test). Every server ID that ``pick_sid_valid`` gives in the locked runs is therefore 0.
+
+The run counts the verdicts checked under each arm of the new rule and prints them with the directed share and the bits seen at each value. It fails if either directed count is not twelve, if either arm was never reached, or if a bit of the field was not seen at both values.
+
+.. list-table:: ``test=no_backend`` with the Release 2.2 bench and RTL
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Seed
+     - Set checked, ``decoded`` 0 (directed)
+     - Zero checked, ``decoded`` 1 (directed)
+     - Bits seen at 1 and at 0
+   * - 12
+     - 261 (12)
+     - 147 (12)
+     - 1ff, 1ff
+   * - 1
+     - 241 (12)
+     - 166 (12)
+     - 1ff, 1ff
+   * - 2
+     - 244 (12)
+     - 168 (12)
+     - 1ff, 1ff
+   * - 3
+     - 266 (12)
+     - 149 (12)
+     - 1ff, 1ff
+   * - 5
+     - 261 (12)
+     - 160 (12)
+     - 1ff, 1ff
+   * - 7
+     - 251 (12)
+     - 159 (12)
+     - 1ff, 1ff
+   * - 13
+     - 254 (12)
+     - 161 (12)
+     - 1ff, 1ff
+   * - 21
+     - 267 (12)
+     - 169 (12)
+     - 1ff, 1ff
+   * - 34
+     - 264 (12)
+     - 164 (12)
+     - 1ff, 1ff
+   * - 55
+     - 264 (12)
+     - 152 (12)
+     - 1ff, 1ff
+   * - 60
+     - 258 (12)
+     - 148 (12)
+     - 1ff, 1ff
+
+Seed 12 is the sign-off run (``signoff run signoff/cft_1200_eco1.toml --only bench``, output in build/signoff/metal_eco_bench), in which all twelve runs pass in 32 s with 500 headers per 1,000 cycles and a largest latency of 9 cycles. The other seeds repeat that run's command line with another seed, outside any make target, and all pass.
+
+``make metal-eco-bench-bad`` applies the Release 2.2 bench and model patches without the RTL patch and runs ``test=no_backend`` (seed 12) under sign-off (output in build/signoff/metal_eco_bench_bad). The Release 2.1 RTL clears bits 44:36, and the run stops at the first hashed NO_BACKEND verdict::
+
+  MISMATCH 10790000 ps cycle 12953: NO_BACKEND verdict of the header accepted at cycle 12944 has 0 in bits 44:36, not its session set 17
+  MISMATCH 10790000 ps cycle 12953: verdict of header accepted at cycle 12944
+  BENCH FAIL no_backend: 2 mismatches
+
+The target fails unless the first line appears. The two other arms of the rule were seen to fail by hand, each on a copy of the Release 2.2 RTL with the verdict mask changed, at seed 12 (outputs in build/signoff/metal_eco_bench_fault_decoded and build/signoff/metal_eco_bench_fault_way):
+
+- With bits 44:36 kept for every NO_BACKEND verdict, the run fails with ``NO_BACKEND verdict of the header accepted at cycle 12696 with a decoded ID has 438 in bits 44:36, not zero (session set 438)``.
+- With bits 35:33 kept under the new mask, it fails with ``NO_BACKEND verdict of the header accepted at cycle 12944 has 0000 in bits 59:45 and 1 in bits 35:33, not zero``.
+
+We have not yet run the netlist runs, coverage or mutants of the Release 2.2 configuration with this bench.
+
 Not covered
 -----------
 
