@@ -175,7 +175,7 @@ xprop-sim-bad:
 # SIGN-OFF
 # Everything again from a clean build, then the sign-off command and the
 # project's own scripts, on the released layout, on its ECO, on the 1.2 GHz
-# grade and on the grade with spare cells.
+# grade, on the grade with spare cells and on its metal-only ECO.
 # Every step runs, and any failure fails the target.
 signoff:
 	$(MAKE) clean grade-clean spare-clean
@@ -195,6 +195,9 @@ signoff:
 	signoff run signoff/cft_1200_spare.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory spare-checks || status=1; \
 	$(MAKE) --no-print-directory spare-collide-seeds || status=1; \
+	$(MAKE) --no-print-directory metal-eco-views || exit 1; \
+	signoff run signoff/$(METAL_ECO).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory metal-eco-checks || status=1; \
 	exit $$status
 
 # PICTURES OF THE ROUTED DESIGN

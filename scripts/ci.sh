@@ -36,6 +36,9 @@ step grade-bench-bad make grade-bench-bad
 step spare-source make spare-source
 step spare-function signoff run signoff/cft_1200_spare.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_spare_function
 step spare-bench-bad make spare-bench-bad
+step metal-eco-source make metal-eco-source
+step metal-eco-function signoff run signoff/cft_1200_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_metal_eco_function
+step metal-eco-bench-bad make metal-eco-bench-bad
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
@@ -52,13 +55,15 @@ step grade-equivalence make grade-equivalence
 step grade-early make grade-early
 
 # SPARE LAYOUT THROUGH GLOBAL PLACEMENT
-# The spare check runs on the placed layout, and must fail on its bad layouts.
+# The spare check runs on the placed layout, and must fail on its bad layouts
+# and on a database with an unlisted use of a spare.
 step spare-flow make spare-flow
 step spare-floorplan-check make spare-check-floorplan
 step spare-equivalence make spare-equivalence
 step spare-early make spare-early
 step spare-check make spare-check
 step spare-check-bad make spare-check-bad
+step spare-check-used-bad make spare-check-used-bad SPARE_CHECK_DB=build/cft_1200_spare/dplace.odb
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
