@@ -24,7 +24,20 @@ check_antennas -report_file $build_dir/metal_eco.antenna.rpt
 write_db $final_dir/$design_name.odb
 write_def $final_dir/$design_name.def
 write_verilog -remove_cells [concat $fillers $tap_cell] $final_dir/$design_name.v
-write_abstract_lef -bloat_occupied_layers $final_dir/$design_name.lef
+write_abstract_lef -bloat_occupied_layers $build_dir/metal_eco_merged.lef
+
+# ABSTRACT
+# The edited database's, once it is seen to hold the same lines in another order.
+proc sorted_lines {file} {
+    set channel [open $file]
+    set lines [lsort [split [read $channel] \n]]
+    close $channel
+    return $lines
+}
+if {[sorted_lines $build_dir/metal_eco_edit.lef] ne [sorted_lines $build_dir/metal_eco_merged.lef]} {
+    error "the abstract of the spliced layout differs from that of the edited database"
+}
+file copy -force $build_dir/metal_eco_edit.lef $final_dir/$design_name.lef
 foreach mode {func shift} {
     write_sdc -mode $mode $final_dir/${design_name}_$mode.sdc
 }

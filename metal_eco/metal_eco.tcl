@@ -302,3 +302,8 @@ write_lines $build_dir/metal_eco.dont_touch.txt $marked
 
 write_db $build_dir/metal_eco_edit.odb
 write_def $build_dir/metal_eco_edit.def
+
+# The abstract holds the pins and whole-layer obstructions, which the fix does
+# not change. A database read from DEF lists the supply pins first, so the
+# abstract is written here, where its text stays that of Release 2.1.
+write_abstract_lef -bloat_occupied_layers $build_dir/metal_eco_edit.lef
