@@ -385,7 +385,7 @@ The locked Release 1.1 field rule holds every NO_BACKEND verdict to zeros in bit
 
 The checks of bits 32:0 and of the other slow-path codes are unchanged.
 
-``test=no_backend`` gains a directed case in twelve sets. These are the ten sets whose map entry the bench leaves invalid, and sets 0 and 511, whose entries are cleared for the case, so that every bit of the field is checked at 1 and at 0. In each set a hashed unmapped header (an ID that cannot be decoded, or one of 512 or above, in turn) follows a tracked header of another set and comes right before a decoded unmapped header whose session set is the complement. A set left over from the header before, or a decoded verdict that keeps its set, then shows in the field. The entries of sets 0 and 511 are then written back at the index that bits 44:36 give, and each header must come back NEW with the written port and backend. The tracked header draws its own server ID and avoids 0 and 511, because the bench's ``pick_sid_valid`` returns 0 at every call under the simulator. The simulator builds a function whose ``return`` follows a ``do``-``while`` loop so that it returns 0 (we saw it in the generated code and in a small test). Every server ID that ``pick_sid_valid`` gives in the locked runs is therefore 0.
+``test=no_backend`` gains a directed case in twelve sets. These are the ten sets whose map entry the bench leaves invalid, and sets 0 and 511, whose entries are cleared for the case, so that every bit of the field is checked at 1 and at 0. In each set a hashed unmapped header (an ID that cannot be decoded, or one of 512 or above, in turn) follows a tracked header of another set and comes right before a decoded unmapped header whose session set is the complement. A set left over from the header before, or a decoded verdict that keeps its set, then shows in the field. The entries of sets 0 and 511 are then written back at the index that bits 44:36 give, and each header must come back NEW with the written port and backend. The tracked header draws its own server ID and avoids 0 and 511, whose map entries the case clears.
 
 The run counts the verdicts checked under each arm of the new rule and prints them with the directed share and the bits seen at each value. It fails if either directed count is not twelve, if either arm was never reached, or if a bit of the field was not seen at both values.
 
@@ -398,55 +398,55 @@ The run counts the verdicts checked under each arm of the new rule and prints th
      - Zero checked, ``decoded`` 1 (directed)
      - Bits seen at 1 and at 0
    * - 12
-     - 261 (12)
-     - 147 (12)
+     - 247 (12)
+     - 150 (12)
      - 1ff, 1ff
    * - 1
-     - 241 (12)
-     - 166 (12)
+     - 260 (12)
+     - 162 (12)
      - 1ff, 1ff
    * - 2
-     - 244 (12)
-     - 168 (12)
-     - 1ff, 1ff
-   * - 3
-     - 266 (12)
-     - 149 (12)
-     - 1ff, 1ff
-   * - 5
-     - 261 (12)
-     - 160 (12)
-     - 1ff, 1ff
-   * - 7
-     - 251 (12)
-     - 159 (12)
-     - 1ff, 1ff
-   * - 13
-     - 254 (12)
+     - 256 (12)
      - 161 (12)
      - 1ff, 1ff
-   * - 21
-     - 267 (12)
-     - 169 (12)
+   * - 3
+     - 259 (12)
+     - 166 (12)
      - 1ff, 1ff
-   * - 34
-     - 264 (12)
-     - 164 (12)
-     - 1ff, 1ff
-   * - 55
-     - 264 (12)
-     - 152 (12)
-     - 1ff, 1ff
-   * - 60
-     - 258 (12)
+   * - 5
+     - 243 (12)
      - 148 (12)
      - 1ff, 1ff
+   * - 7
+     - 290 (12)
+     - 139 (12)
+     - 1ff, 1ff
+   * - 13
+     - 250 (12)
+     - 169 (12)
+     - 1ff, 1ff
+   * - 21
+     - 255 (12)
+     - 156 (12)
+     - 1ff, 1ff
+   * - 34
+     - 266 (12)
+     - 159 (12)
+     - 1ff, 1ff
+   * - 55
+     - 262 (12)
+     - 160 (12)
+     - 1ff, 1ff
+   * - 60
+     - 260 (12)
+     - 158 (12)
+     - 1ff, 1ff
 
-Seed 12 is the sign-off run (``signoff run signoff/cft_1200_eco1.toml --only bench``, output in build/signoff/metal_eco_bench), in which all twelve runs pass in 32 s with 500 headers per 1,000 cycles and a largest latency of 9 cycles. The other seeds repeat that run's command line with another seed, outside any make target, and all pass.
+Seed 12 is the sign-off run (``signoff run signoff/cft_1200_eco1.toml --only bench``, output in build/signoff/me_bench2), in which all twelve runs pass with 500 headers per 1,000 cycles and a largest latency of 9 cycles. The other seeds repeat that run's command line with another seed, outside any make target, and all pass (logs in build/me_seeds).
 
 ``make metal-eco-bench-bad`` applies the Release 2.2 bench and model patches without the RTL patch and runs ``test=no_backend`` (seed 12) under sign-off (output in build/signoff/metal_eco_bench_bad). The Release 2.1 RTL clears bits 44:36, and the run stops at the first hashed NO_BACKEND verdict::
 
-  MISMATCH 10790000 ps cycle 12953: NO_BACKEND verdict of the header accepted at cycle 12944 has 0 in bits 44:36, not its session set 17
+  MISMATCH 10790000 ps cycle 12953: NO_BACKEND verdict of the header accepted at cycle 12944 has 0 in bits 44:36, not its session set 282
   MISMATCH 10790000 ps cycle 12953: verdict of header accepted at cycle 12944
   BENCH FAIL no_backend: 2 mismatches
 
@@ -455,7 +455,19 @@ The target fails unless the first line appears. The two other arms of the rule w
 - With bits 44:36 kept for every NO_BACKEND verdict, the run fails with ``NO_BACKEND verdict of the header accepted at cycle 12696 with a decoded ID has 438 in bits 44:36, not zero (session set 438)``.
 - With bits 35:33 kept under the new mask, it fails with ``NO_BACKEND verdict of the header accepted at cycle 12944 has 0000 in bits 59:45 and 1 in bits 35:33, not zero``.
 
-We have not yet run the netlist runs, coverage or mutants of the Release 2.2 configuration with this bench.
+The two faulty masks were run with the bench before the stimulus fix below. The runs of sign-off's gate-level, coverage and mutant checks on the Release 2.2 configuration use this bench.
+
+Server IDs under the simulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulator that sign-off runs the bench in loses values across a loop or branch inside a class method that calls another class method. A variable assigned in the loop reads afterwards as the constant that it held before the loop (0 for an uninitialized local), and an assignment before the loop whose value is overwritten after it can be dropped. Module and package functions are not affected. tests/cases/simulator_do_while.sv shows it: built by that simulator it fails with ``8 of 8 do-while picks are wrong``, and built with the pass behind it turned off (``-fno-life``), or run in the team's own simulator, it prints its PASS line.
+
+Two places in the locked bench are hit, in every release:
+
+- ``pick_sid_valid`` returns 0 at every call, so every valid server ID of the locked runs is 0. In the twelve sign-off runs of Release 2.2 that is 73,832 picks. Server-kind flows, client migrations, the random IDs of ``test=decode``, the map words that ``test=collide`` and ``test=ahb`` rewrite during traffic, and the key probe therefore always use backend-map entry 0.
+- ``background_traffic`` loses its set of ``traffic_running``, so ``stop_traffic`` never waits for the traffic loop to end. No printed count changed when this was mended.
+
+The Release 2.2 bench patch mends both in its copy: ``pick_sid_valid`` draws with a plain ``while`` loop, and the traffic loop runs in a task of its own. No check changed. With the mended copy the twelve runs drew all 502 valid server IDs of 0 to 511 and no invalid one, and every run passed. The same two changes on the Release 1.0 sources at 943 ps let all eleven runs pass, and builds of the unchanged sources with ``-fno-life`` print the same lines as the mended copies in every run (outputs in build/signoff/sim_fault_fixed and sim_fault_r10_fixed). The locked bench, which Releases 1.0 to 2.1 keep, still draws server ID 0.
 
 Not covered
 -----------
@@ -470,4 +482,4 @@ Questions on the specification
 - The verdict's ``server_id`` is the decoded 16-bit value whenever the ID can be decoded, also when it is 512 or above and the index comes from the hash. The interface note reads so, and the block agrees.
 - When a ``TICK`` write takes effect is stated in the specification (Gannett-CFT plan, Session and tuple rules). The ageing run checks both cases, a tick shorter than the new length and one that has already lasted longer.
 - A write that a fabric reset cuts in its address phase cannot have reached the core, but the bench also accepts the new value there, as it does for every cut write.
-- A NO_BACKEND verdict whose index came from the CID hash (``decoded`` 0) does not carry that index, since bits 44:36 are zero. The slow path that installs the entry must hash the connection ID itself. ``test=no_backend`` installs such entries at the CID set that the bench computes.
+- Up to Release 2.1, a NO_BACKEND verdict whose index came from the CID hash (``decoded`` 0) does not carry that index, since bits 44:36 are zero, and the slow path that installs the entry must hash the connection ID itself. ``test=no_backend`` installs such entries at the CID set that the bench computes. From Release 2.2 the verdict carries the set in bits 44:36 (Release 2.2 bench above).
