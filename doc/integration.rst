@@ -167,10 +167,31 @@ is 20 um). Each cluster is one row of 15 cells, 5.40 um long. Its place below
 is the south-west corner of its first cell (``TIELOx1``), and its cells follow
 eastward in the order tie low, flop, NOR2, NOR2, INV, INV, XOR2, BUF, BUF,
 HB2, HB4, NAND2, NAND2, AOI22, tie high. The NAND2 and AOI22 inputs are on
-the high tie net, every other input on the low one. ``make spare-table``
-writes this table from the final DEF.
+the high tie net, every other input on the low one. ``make metal-eco-table``
+writes this table from the final DEF of Release 2.2, and its last column names
+the spares in use, which are those of the Release 2.2 fix.
 
 .. include:: spare_table.rst
+
+Metal-only ECO (Release 2.2)
+----------------------------
+
+``cft_1200_eco1`` is the spare layout with one metal-only fix: a NO_BACKEND
+verdict whose index came from the hash carries the session set in bits 44:36
+(Gannett-CFT interface, Release 2.2). The fix uses ``spare_20_aoi22`` and
+``spare_20_inv_0`` and reroutes seven nets, and no cell was added, removed,
+resized or moved (run record Release 2.2: metal-only ECO). ``make
+metal-eco-views`` writes its views into ``build/cft_1200_spare/metal_eco/final/``
+under the names of the table below. Against Release 2.1:
+
+- ``cft.lef``, ``cft_func.sdc`` and ``cft_shift.sdc`` are the same files, byte for byte, and the LEF is still that of Release 1.0. Sign-off's frozen check holds base layers, ports, pin shapes, pin order, outline and clock tree against the Release 2.1 DEF.
+- ``cft.def``, ``cft.gds`` and ``cft.v`` differ in the wiring of seven nets on M2 to M7 and V1 to V6, and in the connections of the two spares. M1 wiring and every cell and place are unchanged, so the base layers of Release 2.1 serve.
+- ``cft.spef`` differs on those seven nets and their neighbours' coupling. The Liberty views differ in the index points of some tables, as the view writer picks them from the extracted design, and the edge groups and clock arrivals are those of Release 2.1, but for the clock pin of ``u_ram_b1``, beside the new wires, which moves by 0.1 ps.
+- The worst slack at SS and FF is unchanged, and the paths into bits 44:36 of ``vrd_data`` keep 255.6 ps of setup slack at SS.
+
+A top that takes Release 2.1 needs no change of floorplan, routing or
+constraints to take Release 2.2. Its verdict consumer may use bits 44:36 of a
+NO_BACKEND verdict with ``decoded`` 0.
 
 Hand-off views
 --------------

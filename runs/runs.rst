@@ -48,6 +48,7 @@ grade-4     SIGNOFF PASS      +56.8     0         +7.1       2         0    4,61
 release-3   SIGNOFF PASS      +56.8     0         +7.1       2         0    4,616     28,573  c3efcf1  Sign-off
 spare-1     SIGNOFF PASS      +54.3     0         +6.9       1         0    4,655     28,817  924a081  Release 2.1
 release-4   SIGNOFF PASS      +54.3     0         +6.9       1         0    4,655     28,817  8c2ad31  Sign-off
+metal-1     SIGNOFF PASS      +54.3     0         +6.9       n/a       0    4,655     28,817  701a661  Release 2.2
 ==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -113,4 +114,14 @@ runs/signoff.csv with SIGNOFF PASS.
 8c2ad31 with an empty build folder. Its row gives the spare layout, which
 equals ``spare-1`` byte for byte. Releases 1.0, 1.1 and 2.0 in that run equal
 ``release-3``.
+
+``metal-1`` is the metal-only ECO ``cft_1200_eco1`` of Release 2.2 (run
+record Release 2.2: metal-only ECO) on the routed database of ``spare-1``: the
+edit, the route of the seven touched nets with every other net held, the
+splice, extraction and views. The route reads the edited DEF with no global
+route of the whole design, so the overflow column has no figure. Its cells and
+area equal those of ``spare-1``, since no cell changed. Its first whole
+sign-off failed only on its record, and ``signoff run --record`` with the
+bench of commit 5cd83c6 then wrote its rows of runs/signoff.csv with SIGNOFF
+PASS.
 

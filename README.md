@@ -1,10 +1,35 @@
 # Gannett-CFT
 
-Gannett-CFT is the connection-ID flow tracker of one 400GbE port of a QUIC-aware load balancer. It takes one 512-bit header slice every two core cycles, parses it down to the QUIC destination connection ID, recovers the server ID with a keyed four-round Feistel, looks the flow up in a 2,048-entry session table and a 2,048-entry tuple index, and sends a 96-bit verdict nine cycles later. A 32-bit AHB-Lite slave on the fabric clock carries the keys, the backend map and the counters, and a 576-bit payload bus passes straight through. It is one flat ASAP7 block, `cft`, with 18 SRAM macros, built at 1.06 GHz (Releases 1.0 and 1.1), as a 1.2 GHz grade in the same slot (Release 2.0), and as that grade with spare cells for a metal-only fix, the layout that the chip takes (Release 2.1).
+Gannett-CFT is the connection-ID flow tracker of one 400GbE port of a QUIC-aware load balancer. It takes one 512-bit header slice every two core cycles, parses it down to the QUIC destination connection ID, recovers the server ID with a keyed four-round Feistel, looks the flow up in a 2,048-entry session table and a 2,048-entry tuple index, and sends a 96-bit verdict nine cycles later. A 32-bit AHB-Lite slave on the fabric clock carries the keys, the backend map and the counters, and a 576-bit payload bus passes straight through. It is one flat ASAP7 block, `cft`, with 18 SRAM macros, built at 1.06 GHz (Releases 1.0 and 1.1), as a 1.2 GHz grade in the same slot (Release 2.0), as that grade with spare cells for a metal-only fix, the layout that the chip takes (Release 2.1), and with a first metal-only fix made on those spares (Release 2.2).
 
 <img src="doc/layout.png" width="300" alt="Floorplan of cft: macro rows, logic band, pin edges and clock tree">
 
-The picture is the routed design of the Release 1.0 run, drawn as a plan: the SRAM rows along the north and south edges (tuple pairs west, session pairs east, named where the macro is wide enough), the two backend macros at the east end of the logic band, the placed cells, the clock tree wiring and the pins (header and payload in on the west edge, payload out and verdict on the east edge, AHB and clocks north, scan south). The ECO of Release 1.1 adds two cells and changes nothing that it shows, and the 1.2 GHz grade keeps the same outline, pins and macros. runs/layout_routed.png, runs/layout_cft_1200_routed.png and runs/layout_cft_1200_spare_routed.png show the signal wiring of Release 1.0, of the grade and of the spare layout, and runs/spare_clusters.png shows the 42 spare clusters over the logic band with the 20 um circle that each covers.
+The picture is the routed design of the Release 1.0 run, drawn as a plan: the SRAM rows along the north and south edges (tuple pairs west, session pairs east, named where the macro is wide enough), the two backend macros at the east end of the logic band, the placed cells, the clock tree wiring and the pins (header and payload in on the west edge, payload out and verdict on the east edge, AHB and clocks north, scan south). The ECO of Release 1.1 adds two cells and changes nothing that it shows, and the 1.2 GHz grade keeps the same outline, pins and macros. runs/layout_routed.png, runs/layout_cft_1200_routed.png and runs/layout_cft_1200_spare_routed.png show the signal wiring of Release 1.0, of the grade and of the spare layout, and runs/spare_clusters.png shows the 42 spare clusters over the logic band with the 20 um circle that each covers. runs/metal_eco_nets.png shows the seven nets that the metal-only fix of Release 2.2 routed again, over the placed cells.
+
+## Release 2.2
+
+Release 2.2, `cft_1200_eco1`, is a metal-only functional ECO on the routed database of Release 2.1: a NO_BACKEND verdict whose backend-map index came from the connection-ID hash (`decoded` = 0) carries that index, the session set of its lookup, in bits 44:36, so the slow path can install the missing backend-map entry without hashing the connection ID itself (Gannett-CFT interface, Release 2.2). The RTL, model and bench changes are patches in metal_eco/, applied by make to a copy after those of Releases 1.1, 2.0 and 2.1. The RTL patch changes only the mask of bits 44:36 in the verdict's S8 format. The layout change (metal_eco/metal_eco.tcl) finds its nets by query from the verdict and session registers, walking past repair buffers, and stops unless it finds exactly nine mask pins. It then builds `~code[3] | (keep_decode & ~decoded_b)` from the AOI22 and an inverter of spare cluster `spare_20`, the nearest to the nine format gates, with `dont_touch` cleared on the two spares and, for the edit, on the cluster's tie nets, then set again on the tie nets. The router moved five neighbouring nets when it routed the seven touched nets in the edited database, so the route runs in a session of its own with every other net held as special shapes, and its wiring is spliced into the DEF (run record Release 2.2: metal-only ECO). The resynthesis of the patched RTL at 833 ps serves only as the reference of equivalence.
+
+@RELEASE_RUN@
+
+| Item | Goal | Release 2.2 | Source |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0, 0, 0, 0 (spares and wiring only, fill included) | 0, 0, 0, 0 | sign-off frozen |
+| Nets rerouted | 7: `net2246` (the `~code[3]` buffer net, which hands nine mask pins over), `keep_decode` and `~decoded_b` (each gains an AOI22 input), the cluster's two tie nets, and the two new nets | 7 | sign-off frozen |
+| Kept from Release 2.1 | base layers, ports, pins, pin order, outline, clock tree | all kept | sign-off frozen |
+| Layers changed | a metal fix changes V1 to M7 and leaves M1 wiring | M2 to M7 wires and V1 to V6 vias of the seven nets; no M1 wire (every M1 item is a V1 landing on a pin) | `make metal-eco-layers` (scripts/def_layers.py) |
+| Spares used | one cluster, unused inputs tied | `spare_20_aoi22` and `spare_20_inv_0` of `spare_20`, 9.1 um from the middle of the nine format gates; the AOI22's B2 stays on its high tie | ECO log, spare check |
+| Setup into bits 44:36 at SS | no negative slack | +255.6 ps (Release 2.1: +367.7 ps) | metal_eco/timing.tcl |
+| Hold into bits 44:36 at FF | no negative slack | +29.3 ps, unchanged | metal_eco/timing.tcl |
+
+Worst slack of the ECO layout by corner and mode, from sign-off, equal to those of Release 2.1 but for setup at TT, whose path drives the `~code[3]` buffer net that lost nine loads:
+
+| Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
+|---|---|---|---|---|---|---|
+| func | +54.3 ps | +166.6 ps | +196.8 ps | +21.6 ps | +12.1 ps | +6.9 ps |
+| shift | +4,884.8 ps | +4,885.4 ps | +4,890.3 ps | +20.4 ps | +12.1 ps | +6.9 ps |
+
+The Release 2.2 bench replaces one locked check in its copy, the Release 1.1 rule that held every NO_BACKEND verdict to zero in bits 59:33, which the new function breaks: bits 59:45 and 35:33 must be zero, and bits 44:36 the header's session set when bit 32 is 0 and zero when it is 1. `test=no_backend` gains twelve directed cases of each kind and counts both, the copy mends two places of the locked bench that the simulator breaks (every valid server ID was 0), and the bench fails on the Release 2.1 RTL (`make metal-eco-bench-bad`, in CI) with `NO_BACKEND verdict of the header accepted at cycle 12944 has 0 in bits 44:36, not its session set 282`. The abstract and both constraint files equal those of Release 2.1 byte for byte, and the abstract is still that of Release 1.0 (Gannett-CFT integration notes, Metal-only ECO).
 
 ## Release 2.1
 
@@ -81,6 +106,13 @@ The targets of 4 added and 13 removed count the fillers beside and under the new
 
 ## Status
 
+Closed in Release 2.2:
+
+- The metal-only ECO `cft_1200_eco1` signs off at 833 ps on the spare layout, with 0 cells added, removed, resized or moved and 7 nets rerouted, and its frozen check holds base layers, ports, pins, pin order, outline and clock tree against the Release 2.1 DEF. Every own script passes on it: the clock report at SS, TT and FF in function mode and FF in shift mode, own checks, the hold-buffer report, scan shift through all 16 chains, the four-state reset simulation, equivalence of the routed netlist to the patched RTL, and the spare check with the list of the two spares in use.
+- A hashed NO_BACKEND verdict carries its backend-map index in bits 44:36 (it did not up to Release 2.1).
+- The spare check takes a list of used spares and reads the database, so it also holds `dont_touch` on every tie net and unused spare; it fails on a spare used but not listed and on a tie net without `dont_touch` (`make spare-check-used-bad`, in CI). It now reads the database on the spare layout too.
+- The hand-off views were read back on the spare layout and on the ECO layout (results under Open).
+
 Closed in Release 2.1:
 
 - The spare layout `cft_1200_spare` signs off at 833 ps in the Release 1.0 slot, with the grade's limits and its frozen check of ports, pins, pin order and outline, and every own script passes on it: the clock report at SS, TT and FF in function mode and FF in shift mode (spare flops counted in insertion and skew, in no edge group), own checks, the hold-buffer report, scan shift through all 16 chains (the spare flops listed as unscanned with their reason), the four-state reset simulation, the equivalence of the routed netlist to the grade's RTL, and the spare check.
@@ -100,34 +132,37 @@ Closed in Releases 1.0 and 1.1 and still so: sign-off at the limits fixed at RTL
 
 Open, with the best figure and cause:
 
-- The timing views state the hold of a rising `hsel` stricter than the routed timing: 8.5 to 14.3 ps in Releases 1.0 and 1.1 (174 of 177 read-back items match), and 3.7 ps at TT and 4.3 ps at FF in the grade (175 of 177). The layout tool's timer, which writes the views, and OpenSTA treat the wire of that input net differently. The error is on the safe side, so the views stay as they are and `make read-back` stays out of `make signoff`.
+- The timing views state the hold of a rising `hsel` stricter than the routed timing: 8.5 to 14.3 ps in Releases 1.0 and 1.1 (174 of 177 read-back items match), and 3.7 ps at TT and 4.3 ps at FF in the grade (175 of 177). On the spare layout and the ECO layout the setup and hold of `hsel` at SS and TT are 2.4 to 4.9 ps stricter in the views (170 of 177). The layout tool's timer, which writes the views, and OpenSTA treat the wire of that input net differently. The error is on the safe side, so the views stay as they are and `make read-back` stays out of `make signoff`.
 - The global route leaves one gcell edge over its adjusted capacity in Releases 1.0, 1.1 and 2.1 and two in the grade, with free tracks, beside the backend macros (`u_ram_b1`, and in the grade also `u_ram_b0`), where payload outputs cross them. Every detailed route is clean. The pins behind the backend macros are the cause, and the frozen outline has no room to move the macros.
 - Two mutants survive the bench (the bridge's request guard on `core_ready`, and the load enable of the verdict's setting field), within the bars (29 of 30 and 19 of 20 caught), on every RTL. doc/verification.rst says why no test at the ports shows them.
+- In the locked bench, which Releases 1.0 to 2.1 keep, every valid server ID is 0: the simulator that sign-off runs the bench in returns the value that a variable held before a loop inside a class method that calls another class method, so `pick_sid_valid` returns 0 at every call (73,832 picks in the twelve Release 2.2 runs), and `stop_traffic` does not wait for the traffic loop (tests/cases/simulator_do_while.sv shows the fault). Decoded flows, migrations, the random IDs of `test=decode` and the map words rewritten during traffic therefore all use backend-map entry 0 in those releases. The Release 2.2 bench mends both in its copy and then draws all 502 valid IDs, and with the same change the Release 1.0 and 2.2 benches pass every run (Gannett-CFT verification, Server IDs under the simulator).
 - The locked bench, which Releases 1.0 to 2.0 keep, still misses the intended case of `test=collide` at some seeds other than sign-off's (34 and 40 at 943 ps, 11, 22 and 54 at 833 ps, of seeds 1 to 60), and none of its runs reaches the access-time window right after a core access. The Release 2.1 bench fixes both. The cause of the misses lies in the stimulus, not in the design.
 - The spare layout's tree came out later than its tree step predicted: edge flops at 306.3 to 314.9 ps against 303.1 to 307.8 ps, and an insertion of 341.4 ps against 334.2 ps, so its smallest margin is 5.1 ps to the top of the window, not 12.2 ps. One delay buffer moves every arrival by 22 ps, and five would have put the edge flops near 280 ps, so no padding does better.
-- No metal-only fix has been made on the spares yet. Their ties, places and clock are checked, and their use is stated in the integration notes, but a fix routed to them is the next release's work.
-- A hashed NO_BACKEND verdict does not carry its backend-map index, since bits 44:36 stay zero as Release 1.1 asks, so the slow path hashes the connection ID itself in that case.
-- Hold at FF has 4.8 ps of slack in Releases 1.0 and 1.1, 7.1 ps in the grade and 6.9 ps in the spare layout, and the SRAM clock leads are figures on the macros' typical-only view, so they are estimates. Flat timing at the chip may read hold inside the block a few ps worse than the block alone.
+- Releases 1.1 to 2.1 keep their function, in which a hashed NO_BACKEND verdict does not carry its backend-map index (bits 44:36 stay zero), so with those releases the slow path hashes the connection ID itself.
+- The frozen table of Release 2.2 names no layer. Sign-off's frozen check counts a V1 landing on a cell pin as a change of M1, and every new or cut connection needs one, so the table could not name M1 (its seven lines are in the run record). The DEF comparison of `make metal-eco-layers` shows that no M1 wire changed.
+- Hold at FF has 4.8 ps of slack in Releases 1.0 and 1.1, 7.1 ps in the grade and 6.9 ps in the spare layout and its ECO, and the SRAM clock leads are figures on the macros' typical-only view, so they are estimates. Flat timing at the chip may read hold inside the block a few ps worse than the block alone.
 - The `clk` insertion at SS is 343.1 ps in the grade and 341.4 ps in the spare layout, 6.9 and 8.6 ps inside the limit of 350 ps.
 - The register map gives the tick of `TICK` at reset as 0.25 s, which holds at 943 ps. The grade's section of the interface gives 0.221 s at 833 ps and the value for 0.25 s.
 - The functional limits that the specification states stand: IPv6 connection IDs that end beyond frame byte 75 get TRUNCATED, a false 27-bit tag hit is taken as a migration, and the age sweep of a bank stops while every header reads that bank.
 
-RTL freeze: the RTL of Release 1.0 is frozen at commit d10819a, the last change to rtl/. Release 1.1 changes it only through eco/rtl.patch, and Releases 2.0 and 2.1 not at all.
+RTL freeze: the RTL of Release 1.0 is frozen at commit d10819a, the last change to rtl/. Release 1.1 changes it only through eco/rtl.patch, Releases 2.0 and 2.1 not at all, and Release 2.2 only through metal_eco/rtl.patch.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: the document check and its bad case; the function checks (lock, design, bench, coverage, mutants) of Releases 1.0 and 1.1 and of the grade, and the grade's bench on its two faulty RTL changes; the Release 1.0 flow through placement with the floorplan checks, equivalence of the placed netlist and the early sign-off; then the same for the grade from the Release 1.0 floorplan, and for the spare layout with its bench on faulty RTL, the spare check and its bad layouts. In a fresh clone of commit 994d7c4 with an empty HOME, its 26 steps passed in 11.3 minutes. |
+| `make ci` | The test command, which `.ci/run` calls: the document check and its bad case; the function checks (lock, design, bench, coverage, mutants) of Releases 1.0 to 2.2, and the grade's bench on its two faulty RTL changes; the Release 1.0 flow through placement with the floorplan checks, equivalence of the placed netlist and the early sign-off; then the same for the grade from the Release 1.0 floorplan, and for the spare layout with its bench on faulty RTL, the spare check and its bad layouts and databases; and the function checks of the metal-only ECO with its bench on the Release 2.1 RTL. @CI_TIME@ |
 | `make gds views` | The flow to the routed database, GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC, under build/cft/ |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cft.toml` and the project's own checks (clock report, own checks, hold-buffer report, scan shift simulation, four-state reset simulation); then the Release 1.1 ECO, `signoff run signoff/cft_eco1.toml` and the same checks on its layout; then the grade, `signoff run signoff/cft_1200.toml` and the same checks with the equivalence of its routed netlist; then the spare layout, `signoff run signoff/cft_1200_spare.toml`, the same checks with the spare check, and `test=collide` at seeds 1 to 60 |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cft.toml` and the project's own checks (clock report, own checks, hold-buffer report, scan shift simulation, four-state reset simulation); then the Release 1.1 ECO, `signoff run signoff/cft_eco1.toml` and the same checks on its layout; then the grade, `signoff run signoff/cft_1200.toml` and the same checks with the equivalence of its routed netlist; then the spare layout, `signoff run signoff/cft_1200_spare.toml`, the same checks with the spare check, and `test=collide` at seeds 1 to 60; then the metal-only ECO, `signoff run signoff/cft_1200_eco1.toml` and the same checks with the spare check on its list of used spares |
 | `make eco1-views`, `make eco1-checks` | The ECO's patched sources, resynthesis, layout ECO, extraction, GDS and views under build/cft/eco1/, and the own checks on its layout with the equivalence of its netlist to the patched RTL |
 | `make grade-views`, `make grade-checks` | The grade's patched sources, flow and views under build/cft_1200/, and the own checks on its layout with the equivalence of its routed netlist to the grade's RTL |
 | `make spare-views`, `make spare-checks` | The spare layout's sources, flow and views under build/cft_1200_spare/, and the own checks on its layout with the spare check and the equivalence of its routed netlist to the grade's RTL |
+| `make metal-eco-views`, `make metal-eco-checks` | The metal-only ECO's patched sources, resynthesis, layout ECO on the Release 2.1 database, extraction, GDS and views under build/cft_1200_spare/metal_eco/, and the own checks on its layout with the spare check on its database and the equivalence of its routed netlist to the patched RTL |
+| `make metal-eco-table`, `make metal-eco-layers`, `make metal-eco-picture`, `make spare-stage-read-back`, `make metal-eco-read-back` | The spare table with the spares in use (doc/spare_table.rst), the wiring changed against Release 2.1 layer by layer, runs/metal_eco_nets.png, and the views of the spare and ECO layouts read back |
 | `make spare-collide-seeds`, `make spare-table`, `make spare-map` | `test=collide` at seeds 1 to 60 at 833 and 943 ps with the Release 2.1 bench; the spare table of the integration notes (doc/spare_table.rst) and runs/spare_clusters.png from the final DEF |
 | `make grade-baseline` | The Release 1.0 layout timed against the grade's constraints, by path class and with its worst paths |
 | `make read-back`, `make pin-table` | The hand-off views read back against the routed design, and the pin, strap and scan tables of the integration notes |
-| `make own-script-tests`, `make grade-bench-bad`, `make spare-bench-bad`, `make spare-check-bad`, `make docs-check-bad` | Each own check run on its bad case in tests/cases, which it must fail |
+| `make own-script-tests`, `make grade-bench-bad`, `make spare-bench-bad`, `make spare-check-bad`, `make spare-check-used-bad`, `make metal-eco-bench-bad`, `make docs-check-bad` | Each own check run on its bad case in tests/cases, which it must fail |
 | `make picture-routed`, `make grade-picture`, `make spare-picture` | doc/layout.png and runs/layout_routed.png from the final DEF (OpenROAD and ImageMagick), runs/layout_cft_1200_routed.png from the grade's and runs/layout_cft_1200_spare_routed.png from the spare layout's |
 
 The project needs the machine's `signoff` command, which alone decides sign-off (only `SIGNOFF PASS` counts), and the synthesis, layout, simulation and equivalence tools that tools/README.rst names, with OpenROAD, Verilator, KLayout, docutils, ImageMagick (pictures only) and the ASAP7 platform of OpenROAD-flow-scripts.
@@ -144,6 +179,7 @@ The project needs the machine's `signoff` command, which alone decides sign-off 
 | eco/ | The Release 1.1 ECO: RTL, model and bench patches, its design description, the layout script and its make rules |
 | grade/ | The 1.2 GHz grade: its design description, bench patch, layout settings and make rules |
 | spare/ | The spare layout of Release 2.1: its design description, bench patch, layout settings and make rules |
+| metal_eco/ | The metal-only ECO of Release 2.2: RTL, model and bench patches, its design description, the edit, route, splice and timing scripts, and its make rules |
 | tools/ | Tool commands, the synthesis script and tool notes |
 | scripts/ | The project's own checks and helpers |
 | signoff/ | Sign-off configurations and locked limits |
