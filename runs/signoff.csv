@@ -31,6 +31,22 @@ cft_1200,synth_cells,21495
 cft_1200,throughput_mhps,600.24
 cft_1200,timed_endpoints,39974
 cft_1200,wire_length_um,334747
+cft_1200_eco1,bench_headers_per_kcycle,500
+cft_1200_eco1,bench_latency_cycles,9
+cft_1200_eco1,cell_area_um2,4655.12
+cft_1200_eco1,core_area_um2,24306
+cft_1200_eco1,die_area_um2,24998.6
+cft_1200_eco1,excepted_endpoints,14960
+cft_1200_eco1,exceptions,9
+cft_1200_eco1,hold_slack_ns,0.006861
+cft_1200_eco1,max_delays_ns,12.833
+cft_1200_eco1,period_ns,0.833
+cft_1200_eco1,power_mw,132.306
+cft_1200_eco1,setup_slack_ns,0.054309
+cft_1200_eco1,synth_cells,21524
+cft_1200_eco1,throughput_mhps,600.24
+cft_1200_eco1,timed_endpoints,39974
+cft_1200_eco1,wire_length_um,334052
 cft_1200_spare,bench_headers_per_kcycle,500
 cft_1200_spare,bench_latency_cycles,9
 cft_1200_spare,cell_area_um2,4655.12
