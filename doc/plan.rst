@@ -473,3 +473,26 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built again with 42 more sinks and a changed placement. In the grade, the padding ahead of the ``clk`` root added whole delay buffers while the mean flop arrival moved nearer its aim, and one delay buffer moves every arrival by about 22 ps, against the 5.4 and 6.9 ps that the grade's edge flops and insertion had left. The spare layout therefore chooses its padding by what it predicts after routing. After each delay buffer the tree step reads the earliest and latest edge flop and the latest flop arrival at SS, adds the drift from this step to the routed tree, and keeps adding while the smallest of the three margins (to 280 ps, to 320 ps and to the 350 ps insertion limit) grows. It then tries each trim buffer in place and keeps the one that leaves the largest margin, if any does better. The drift was measured on the grade's runs: 14.8 ps with delay buffers alone, and 7.6 or 10.1 ps more with a BUFx4f or BUFx2 trim. The grade's own settings stay as they are, since Release 2.0 rebuilds from them.
+
+Metal-only ECO on the tape-out layout
+-------------------------------------
+
+Release 2.2, ``cft_1200_eco1``, is the first fix made on the spares of Release 2.1, with the function the slow path asks for most: a NO_BACKEND verdict whose backend-map index came from the connection-ID hash (``decoded`` = 0) carries that index in bits 44:36. For such a header the index is the session set that it looked up, which the session unit loads into ``write_set`` at S6 and the verdict formatter already takes as the set field of a tracked verdict. In the S8 format those nine bits are kept under ``keep_set = ~code[3] | (code == 14 & ~decoded_b)``. Bits 59:45 and 35:33 of a NO_BACKEND verdict stay zero, a decoded one keeps zero in bits 44:36, and every other code, port, register, counter and the cycle timing stay as they are. No register is added.
+
+Every earlier release keeps building byte for byte. The RTL, model and bench changes are patches in ``metal_eco/``, applied to a copy after those of Releases 1.1, 2.0 and 2.1, and the build lies under ``build/cft_1200_spare/metal_eco/``, since the spare build's second make already gives ``eco1/`` to the Release 1.1 rules. The configuration keeps the grade's locked limits and constraints, and ``files.synth`` is the resynthesis of the patched RTL at 833 ps, which serves only as the reference of equivalence.
+
+The layout change
+~~~~~~~~~~~~~~~~~
+
+With ``keep_decode = ~code[3] | code == 14``, the mask of bits 32:0 since Release 1.1, the new mask is ``~code[3] | (keep_decode & ~decoded_b)``: one AOI22 with its fourth input on the high tie, and one inverter. Both nets and ``~decoded_b`` (the QN of its register) are already in the routed design. The script finds them by query from register instances and walks past repair buffers, because the numbered nets of a new synthesis do not name the routed ones, and it stops unless it finds exactly nine mask pins, one on each format gate of bits 44:36. It takes the cluster whose AOI22 lies nearest the middle of those gates, clears ``dont_touch`` on the two spares and, for the edit, on the cluster's tie nets, and sets it again on the tie nets. No cell is added, removed, resized or moved, fill included.
+
+Only the nets whose pins change are routed again: the ``~code[3]`` net that hands the nine pins over, the two nets that gain an AOI22 input, the cluster's two tie nets and the two new nets. The router moves neighbouring wires to make way, so the route runs on the edited DEF with every other routed net held as special shapes, and its wiring is put back into the DEF. Cell pins lie on M1 and signals route on M2 to M7, so every new or cut connection changes a V1 via and M1 wiring stays as it is. The frozen table starts from the Release 2.1 DEF and keeps base layers, ports, pins, pin order, outline and clock tree, and its goals are zero cells added, removed, resized and moved and seven nets rerouted.
+
+The new logic sits on the S8 paths into the east-edge ``vrd_data`` registers, which had about 400 ps of setup slack at 833 ps. Two x1 gates and up to 40 um of wire cost well under 100 ps, and the block's worst register path (+57 ps) lies elsewhere. The detour lengthens only the paths from ``code_b``, ``result_code`` and ``decoded_b``, so hold at FF can only improve on them. No repair runs, so every path through a touched net is timed at SS and FF in both modes on the extracted layout before the fix is accepted, and sign-off times every corner.
+
+Checks
+~~~~~~
+
+- Sign-off passes with the frozen figures at their goals, and every own script passes on the layout, equivalence of the routed netlist to the patched RTL included.
+- The spare check runs on the ECO's database with the list of spares that the ECO used. It accepts those as connected, fails on a used spare that the list does not name, and holds ``dont_touch`` on every tie net and unused spare.
+- The Release 1.1 bench holds every NO_BACKEND verdict to zero in bits 59:33, so the Release 2.2 bench replaces that one rule in its copy: bits 59:45 and 35:33 zero, bits 44:36 the header's session set when bit 32 is 0 and zero when it is 1. ``test=no_backend`` gains directed cases of both kinds, since sign-off takes twelve runs at most, and the bench must fail on the Release 2.1 RTL.
