@@ -49,6 +49,7 @@ release-3   SIGNOFF PASS      +56.8     0         +7.1       2         0    4,61
 spare-1     SIGNOFF PASS      +54.3     0         +6.9       1         0    4,655     28,817  924a081  Release 2.1
 release-4   SIGNOFF PASS      +54.3     0         +6.9       1         0    4,655     28,817  8c2ad31  Sign-off
 metal-1     SIGNOFF PASS      +54.3     0         +6.9       n/a       0    4,655     28,817  701a661  Release 2.2
+release-5   SIGNOFF PASS      +54.3     0         +6.9       n/a       0    4,655     28,817  572de0f  Sign-off
 ==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -124,4 +125,10 @@ area equal those of ``spare-1``, since no cell changed. Its first whole
 sign-off failed only on its record, and ``signoff run --record`` with the
 bench of commit 5cd83c6 then wrote its rows of runs/signoff.csv with SIGNOFF
 PASS.
+
+``release-5`` is the release run of Release 2.2: ``make signoff`` and then
+``signoff run --release`` on all five configurations in a fresh clone of commit
+572de0f with an empty build folder. Its row gives the metal-only ECO, which
+equals ``metal-1`` byte for byte. Releases 1.0 to 2.0 in that run equal
+``release-4``, and Release 2.1 equals ``spare-1``.
 

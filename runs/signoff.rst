@@ -231,3 +231,48 @@ rest on the macros' typical-only view, so they are estimates. ``make
 read-back`` is not part of ``make signoff`` and was not run on the spare
 layout.
 
+release-5
+---------
+
+The release run of Release 2.2 took a fresh clone of commit 572de0f with an
+empty build folder through ``make signoff`` (67 minutes), which rebuilt and
+signed off Releases 1.0 to 2.1 and then made the metal-only ECO on the spare
+layout and signed it off, with every own script on the five layouts, the
+spare check on the spare and ECO layouts and ``test=collide`` at seeds 1 to
+60, and then through ``signoff run --release`` on the five configurations::
+
+    make signoff, cft:             SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff, cft_eco1:        SIGNOFF PASS cft_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200:        SIGNOFF PASS cft_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_spare:  SIGNOFF PASS cft_1200_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_eco1:   SIGNOFF PASS cft_1200_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft:                SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    --release, cft_eco1:           SIGNOFF PASS cft_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft_1200:           SIGNOFF PASS cft_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft_1200_spare:     SIGNOFF PASS cft_1200_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft_1200_eco1:      SIGNOFF PASS cft_1200_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    CLOCK PASS SS func, TT func, FF func, FF shift (all five layouts)
+    SCAN 0 of 16 chains failed (all five layouts; the 42 spare flops listed as unscanned with their reason)
+    XPROP 799 core and 377 fabric samples, 0 unknown (all five RTLs)
+    SPARE PASS (spare layout, and ECO layout with spare_20_aoi22 and spare_20_inv_0 listed and in use)
+    test=collide at 833 ps passed at seeds 1 to 60
+    test=collide at 943 ps passed at seeds 1 to 60
+    Equivalence of the routed netlists of the ECO, the grade, the spare layout and the metal-only ECO to their RTL: equivalent
+
+The DEF, netlist, LEF, SDC and Liberty views of Releases 1.0, 1.1 and 2.0
+equal those of ``release-4`` byte for byte, and their SPEF and GDS differ
+only in date fields (every GDS record but the library and structure dates is
+equal). The spare layout's DEF, netlist, LEF, SDC, Liberty views and spare
+plan equal those of ``spare-1``. The metal-only ECO's DEF, netlist, LEF, SDC
+and Liberty views equal those of ``metal-1``, and its LEF equals that of
+Release 1.0. The record check passed on the five configurations against
+runs/signoff.csv. This is the run of Release 2.2.
+
+Not checked by these runs: the ``faults`` check has no planted fault of the
+project's own, and ``rebuilt`` has no committed view to compare. The hold
+margins at FF (+6.9 ps in the spare layout and its ECO) and every figure at
+the SRAM pins rest on the macros' typical-only view, so they are estimates.
+``make read-back`` is not part of ``make signoff``. It was run on the spare
+and ECO layouts of run ``metal-1`` (170 of 177 items each, the seven others
+on ``hsel``), not in this run.
+

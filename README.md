@@ -10,7 +10,7 @@ The picture is the routed design of the Release 1.0 run, drawn as a plan: the SR
 
 Release 2.2, `cft_1200_eco1`, is a metal-only functional ECO on the routed database of Release 2.1: a NO_BACKEND verdict whose backend-map index came from the connection-ID hash (`decoded` = 0) carries that index, the session set of its lookup, in bits 44:36, so the slow path can install the missing backend-map entry without hashing the connection ID itself (Gannett-CFT interface, Release 2.2). The RTL, model and bench changes are patches in metal_eco/, applied by make to a copy after those of Releases 1.1, 2.0 and 2.1. The RTL patch changes only the mask of bits 44:36 in the verdict's S8 format. The layout change (metal_eco/metal_eco.tcl) finds its nets by query from the verdict and session registers, walking past repair buffers, and stops unless it finds exactly nine mask pins. It then builds `~code[3] | (keep_decode & ~decoded_b)` from the AOI22 and an inverter of spare cluster `spare_20`, the nearest to the nine format gates, with `dont_touch` cleared on the two spares and, for the edit, on the cluster's tie nets, then set again on the tie nets. The router moved five neighbouring nets when it routed the seven touched nets in the edited database, so the route runs in a session of its own with every other net held as special shapes, and its wiring is spliced into the DEF (run record Release 2.2: metal-only ECO). The resynthesis of the patched RTL at 833 ps serves only as the reference of equivalence.
 
-@RELEASE_RUN@
+Figures come from the release run of Release 2.2 (`release-5` in runs/runs.rst): a fresh clone of commit 572de0f with an empty build folder, where `make signoff` (67 minutes) rebuilt and signed off every release, with SIGNOFF PASS on `cft` (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), `cft_eco1`, `cft_1200`, `cft_1200_spare` and `cft_1200_eco1` (30 passed each; not applicable: antenna, rebuilt, levels, faults), and every own script passed on the five layouts, the spare check on the ECO layout with its list of used spares and `test=collide` at seeds 1 to 60 included. The DEF, netlist, abstract, constraints and Liberty views of Releases 1.0, 1.1 and 2.0 equal those of `release-4` byte for byte (their SPEF and GDS differ only in date fields), the spare layout equals `spare-1`, and the metal-only ECO equals `metal-1`. `signoff run --release` then passed on all five configurations. Later commits change only records and documents. The frozen figures of the ECO against the goals of signoff/cft_1200_eco1.toml:
 
 | Item | Goal | Release 2.2 | Source |
 |---|---|---|---|
