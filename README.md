@@ -151,7 +151,7 @@ RTL freeze: the RTL of Release 1.0 is frozen at commit d10819a, the last change 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: the document check and its bad case; the function checks (lock, design, bench, coverage, mutants) of Releases 1.0 to 2.2, and the grade's bench on its two faulty RTL changes; the Release 1.0 flow through placement with the floorplan checks, equivalence of the placed netlist and the early sign-off; then the same for the grade from the Release 1.0 floorplan, and for the spare layout with its bench on faulty RTL, the spare check and its bad layouts and databases; and the function checks of the metal-only ECO with its bench on the Release 2.1 RTL. In a fresh clone of commit 572de0f with an empty HOME, its 30 steps passed in 14.7 minutes, with the release run working beside it. |
+| `make ci` | The test command, which `.ci/run` calls: the document check and its bad case; the function checks (lock, design, bench, coverage, mutants) of Releases 1.0 to 2.2, and the grade's bench on its two faulty RTL changes; the Release 1.0 flow through placement with the floorplan checks, equivalence of the placed netlist and the early sign-off; then the same for the grade from the Release 1.0 floorplan, and for the spare layout with its bench on faulty RTL, the spare check and its bad layouts and databases; and the function checks of the metal-only ECO with its bench on the Release 2.1 RTL. In a fresh clone of commit 472052f with an empty HOME, its 30 steps passed in 13.9 minutes (14.7 at the release commit 572de0f, with the release run working beside it). |
 | `make gds views` | The flow to the routed database, GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC, under build/cft/ |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cft.toml` and the project's own checks (clock report, own checks, hold-buffer report, scan shift simulation, four-state reset simulation); then the Release 1.1 ECO, `signoff run signoff/cft_eco1.toml` and the same checks on its layout; then the grade, `signoff run signoff/cft_1200.toml` and the same checks with the equivalence of its routed netlist; then the spare layout, `signoff run signoff/cft_1200_spare.toml`, the same checks with the spare check, and `test=collide` at seeds 1 to 60; then the metal-only ECO, `signoff run signoff/cft_1200_eco1.toml` and the same checks with the spare check on its list of used spares |
 | `make eco1-views`, `make eco1-checks` | The ECO's patched sources, resynthesis, layout ECO, extraction, GDS and views under build/cft/eco1/, and the own checks on its layout with the equivalence of its netlist to the patched RTL |
