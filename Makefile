@@ -4,7 +4,8 @@ SYNTH_DIR := $(BUILD)/synth
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/cft_func.sdc
 CONSTRAINTS := $(FUNC_SDC) constraints/cft_shift.sdc constraints/cft_common.tcl
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+LAYOUT_SETTINGS ?=
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 PLACED_DEF := $(BUILD)/dplace.def
 DPLACE_FROM ?= stitch
 
@@ -115,4 +116,5 @@ include eco/eco1.mk
 include grade/grade.mk
 include spare/spare.mk
 include metal_eco/metal_eco.mk
+include compact/compact.mk
 include doc/docs.mk

@@ -43,11 +43,17 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # FLOORPLAN
 set site asap7sc7p5t
+set die_size {}                      ;# um, a slot that the chip fixes; empty sizes the die by utilization
 set target_utilization 0.52
 set aspect_ratio 1.5
 set core_margin 1.08                 ;# four rows between the die edge and the rows
 set macro_channel 5.0                ;# shared pin channel of a macro pair
+set channel_limits {}                ;# um, least and most channel that the row budget takes
+set channel_rows 0                   ;# um of whole-site rows that each pair channel must keep
 set macro_halo 0.54                  ;# rows kept off every macro edge
+set backend_place row                ;# row, or pair: side by side in the band
+set backend_pair_center {}           ;# um, middle of the pair's shared channel
+set pin_sequence {}                  ;# each edge's pin order to keep, from scripts/pin_sequence.py
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_layers_horizontal {M4 M6}
@@ -80,3 +86,8 @@ set scan_cell_prefix SDFH
 set lockup_cell DLLx1_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
+
+# A derivative layout sets its own values last.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -25,6 +25,16 @@ set planned_chains 16
 set lowest_pin_layer 4
 set highest_pin_layer 7
 set highest_signal_layer 7
+set planned_die {}
+set planned_channels {}
+set planned_channel_rows 0
+set planned_backend row
+set planned_pin_sequence {}
+
+# A derivative in another slot brings its own targets.
+if {[info exists ::env(CHECK_TARGETS)]} {
+    source $::env(CHECK_TARGETS)
+}
 
 # SETTINGS
 verdict [expr {abs($aspect_ratio - $planned_aspect) < 1e-6}] aspect "settings ask for $aspect_ratio, plan is $planned_aspect"
@@ -61,6 +71,11 @@ set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set aspect [expr {$die_height / $die_width}]
 verdict [expr {abs($aspect - $planned_aspect) < 0.01}] aspect \
     [format "die %.2f x %.2f um, height over width %.3f" $die_width $die_height $aspect]
+if {[llength $planned_die]} {
+    lassign $planned_die slot_width slot_height
+    verdict [expr {abs($die_width - $slot_width) < 0.0005 && abs($die_height - $slot_height) < 0.0005}] slot \
+        [format "die %.3f x %.3f um, slot %.3f x %.3f um" $die_width $die_height $slot_width $slot_height]
+}
 
 # UTILIZATION AT THE FLOORPLAN
 if {$stage eq "floorplan"} {
@@ -110,6 +125,12 @@ foreach inst [$block getInsts] {
     set gap [expr {$bank == 0 ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
     set in_row [expr {$gap >= 0 && $gap < round(0.048 * $dbu)}]
     set orient [$inst getOrient]
+    if {$slot == 8 && $planned_backend eq "pair"} {
+        set planned [expr {$bank ? "R0" : "MY"}]
+        verdict [expr {!$in_row && $orient eq $planned}] macro \
+            "$name [expr {$in_row ? "in a row" : "in the band"}], $orient (plan $planned, pins on the shared channel)"
+        continue
+    }
     if {$slot == 8 && !$in_row} {
         verdict [expr {$orient eq "R0"}] macro "$name stands in the band, $orient, pins toward the logic"
         continue
@@ -122,6 +143,56 @@ foreach bank {0 1} {
     set west_to_east [lmap slot {0 1 2 3 4 5 6 7} { lindex [dict get $slots $bank $slot] 1 }]
     verdict [expr {$west_to_east eq [lsort -integer $west_to_east]}] macro_order \
         "bank $bank runs tuple then session pairs west to east"
+}
+
+# CHANNELS
+# Each pair's shared pin channel within the row budget, with its whole-site
+# rows between the halos, and the backend pair side by side at one height.
+if {[llength $planned_channels]} {
+    lassign $planned_channels least most
+    set instances {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set instances [$inst getName] $inst
+        }
+    }
+    set pairs {}
+    foreach bank {0 1} {
+        foreach slot {0 2 4 6} {
+            lappend pairs "bank $bank slots $slot and [expr {$slot + 1}]" \
+                [lindex [dict get $slots $bank $slot] 0] [lindex [dict get $slots $bank [expr {$slot + 1}]] 0]
+        }
+    }
+    if {$planned_backend eq "pair"} {
+        lappend pairs "backend pair" [lindex [dict get $slots 0 8] 0] [lindex [dict get $slots 1 8] 0]
+    }
+    foreach {label west east} $pairs {
+        set west_box [[dict get $instances $west] getBBox]
+        set east_box [[dict get $instances $east] getBBox]
+        set width [expr {([$east_box xMin] - [$west_box xMax]) / $dbu}]
+        verdict [expr {$width >= $least - 1e-6 && $width <= $most + 1e-6}] channel \
+            [format "%s: %.3f um (plan %.3f to %.3f um)" $label $width $least $most]
+        set narrowest {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] < [$west_box xMax] || [$box xMax] > [$east_box xMin]
+                || [$box yMin] < max([$west_box yMin], [$east_box yMin])
+                || [$box yMax] > min([$west_box yMax], [$east_box yMax])} continue
+            set row_width [expr {[$box dx] / $dbu}]
+            if {![llength $narrowest] || $row_width < $narrowest} {
+                set narrowest $row_width
+            }
+        }
+        verdict [expr {[llength $narrowest] && $narrowest >= $planned_channel_rows - 1e-6}] channel_rows \
+            [format "%s: rows of %s um or more (plan %.3f um)" $label \
+                [expr {[llength $narrowest] ? [format %.3f $narrowest] : "none"}] $planned_channel_rows]
+    }
+    if {$planned_backend eq "pair"} {
+        set west_box [[dict get $instances [lindex [dict get $slots 0 8] 0]] getBBox]
+        set east_box [[dict get $instances [lindex [dict get $slots 1 8] 0]] getBBox]
+        verdict [expr {[$west_box yMin] == [$east_box yMin] && [$west_box xMax] < [$east_box xMin]}] backend_pair \
+            "bank 0 west of bank 1 at one height"
+    }
 }
 
 # KEEP-OUTS
@@ -200,6 +271,39 @@ for {set i 0} {$i < 576} {incr i} {
     set offset [expr {max($offset, abs($in_y - $out_y))}]
 }
 verdict [expr {$offset < 0.1}] payload_heights [format "pay_in and pay_out differ by up to %.3f um" $offset]
+
+# PIN SEQUENCE
+# Along each edge, in the order that sign-off compares: by centre, then name.
+if {[llength $planned_pin_sequence]} {
+    set channel [open $planned_pin_sequence]
+    set planned_order {}
+    foreach line [split [read $channel] \n] {
+        if {[lindex $line 0] eq "pin"} {
+            dict lappend planned_order [lindex $line 1] [lindex $line 2]
+        }
+    }
+    close $channel
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        lassign [pin_place $bterm] x y
+        set edge [lindex [lsort -real -index 0 [list [list $x left] [list [expr {$die_width - $x}] right] \
+            [list $y bottom] [list [expr {$die_height - $y}] top]]] 0 1]
+        dict lappend found $edge [list [expr {$edge in {left right} ? $y : $x}] [$bterm getName]]
+    }
+    foreach edge {left right bottom top} {
+        set order [lmap pin [lsort -real -index 0 [lsort -index 1 [dict get $found $edge]]] { lindex $pin 1 }]
+        set expected [dict get $planned_order $edge]
+        set first ""
+        for {set i 0} {$i < max([llength $order], [llength $expected])} {incr i} {
+            if {[lindex $order $i] ne [lindex $expected $i]} {
+                set first "position $i holds [lindex $order $i], planned [lindex $expected $i]"
+                break
+            }
+        }
+        verdict [expr {$first eq ""}] pin_sequence "$edge edge, [llength $order] pins [expr {$first eq "" ? "in the planned order" : $first}]"
+    }
+}
 
 # SCAN CHAINS
 if {$stage eq "placed"} {

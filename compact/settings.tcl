@@ -1,0 +1,14 @@
+# FLOORPLAN
+# The chip's slot of 2,264 sites by 680 rows. The eight row macros take
+# 100.32 um of the 120.096 um core, so a pair channel may take 4.644 to
+# 4.944 um: one site is lost at a halo edge, and 3.5 um of whole-site rows
+# must stay for the straps and the hold buffers.
+set die_size {122.256 183.600}
+set aspect_ratio 1.502
+set target_utilization 0.578
+set macro_channel 4.944
+set channel_limits {4.644 4.944}
+set channel_rows 3.5
+set backend_place pair
+set backend_pair_center {63.7 91.8}
+set pin_sequence compact/pin_sequence.txt
