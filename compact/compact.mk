@@ -16,7 +16,7 @@ COMPACT_PIN_SEQUENCE := compact/pin_sequence.txt
 
 .PHONY: compact-source compact-flow compact-check-floorplan compact-check-floorplan-bad compact-equivalence \
     compact-early compact-views compact-checks compact-pin-sequence compact-pin-sequence-check compact-picture \
-    compact-read-back compact-pin-table compact-clean
+    compact-read-back compact-pin-table compact-pair-report compact-clean
 
 ifneq ($(BUILD),$(COMPACT_BUILD))
 
@@ -81,6 +81,19 @@ compact-check-floorplan-bad: compact-flow
 	    $(COMPACT_FLOORPLAN_CHECK) > $(COMPACT_BUILD)/check_swapped.log 2>&1; then \
 	    echo "the floorplan check passed two swapped pins"; exit 1; fi
 	@grep "FAIL pin_sequence: left edge" $(COMPACT_BUILD)/check_swapped.log
+
+# BACKEND PAIR PATHS
+# Worst setup at SS of the pair's address and read classes on the database of
+# a stage: dplace with ideal clocks, or a later one with the built tree.
+COMPACT_PAIR_STAGE ?= global_route
+
+compact-pair-report:
+	FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_BUILD=$(COMPACT_BUILD) FLOW_SDC=$(GRADE_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
+	PAIR_CLOCKS_BUILT=$(if $(filter dplace,$(COMPACT_PAIR_STAGE)),0,1) PAIR_DB=$(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).odb \
+	PAIR_REPORT=$(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.rpt \
+	    $(LAYPNR) -exit -no_splash -threads 4 -log $(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.log scripts/pair_paths.tcl \
+	    > /dev/null 2>&1 || { tail -5 $(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.log; exit 1; }
+	@cat $(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.rpt
 
 # OWN SIGN-OFF SCRIPTS ON THE COMPACT LAYOUT
 compact-checks: compact-source

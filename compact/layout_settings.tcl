@@ -1,11 +1,9 @@
 # CLOCK TREE
 # The padding ahead of the clk root is chosen by the routed edge flops and
-# insertion that it predicts, since a whole delay buffer moves them by 22 ps
-# and the grade's edge flops and insertion had 5.4 and 6.9 ps left. The drift
-# from the tree step to the routed tree was measured on the grade's runs at
-# SS: 14.8 ps on the mean flop arrival with delay buffers alone (grade-3),
-# and 7.6 or 10.1 ps more where a BUFx4f or a BUFx2 trim drives the first
-# delay buffer (grade-4, grade-2).
+# insertion that it predicts, as in Release 2.1, which keeps the edge flops
+# as far from both ends of the 280 to 320 ps window as a whole delay buffer
+# (22 ps at SS) allows. The trunk and band are shorter here, so the tree
+# before padding comes out about 10 ps faster than the grade's.
 set root_padding predicted
 set tree_drift 14.8
 set trim_buffers {BUFx4f_ASAP7_75t_L 7.6 BUFx2_ASAP7_75t_L 10.1}

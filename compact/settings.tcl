@@ -10,5 +10,4 @@ set macro_channel 4.944
 set channel_limits {4.644 4.944}
 set channel_rows 3.5
 set backend_place pair
-set backend_pair_center {63.7 91.8}
 set pin_sequence compact/pin_sequence.txt

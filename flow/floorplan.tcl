@@ -145,12 +145,21 @@ if {!$backend_in_row && $backend_place eq "row"} {
 }
 # BACKEND PAIR
 # Side by side in the band with one shared pin channel, the bank 0 macro west
-# and mirrored, both clock pins toward the north, centred where the settings
-# put the middle of the channel. The place follows the data flow: the address
-# comes from the Feistel and the read data goes to the session and tuple
-# decisions.
+# and mirrored, both clock pins toward the north. The address comes from the
+# Feistel and the read data goes to the session and tuple decisions, so the
+# pair stands between the mouths of the last tuple channel and the first
+# session channel of the north row, at the middle of the band, unless the
+# settings name its place. Across a channel mouth it would meet that
+# channel's pin wiring and the payload over its top edge.
 if {$backend_place eq "pair"} {
-    lassign $backend_pair_center pair_x pair_y
+    if {[llength $backend_pair_center]} {
+        lassign $backend_pair_center pair_x pair_y
+    } else {
+        set tuple_mouth [[[dict get $macros 0 3] getBBox] xMin]
+        set session_mouth [[[dict get $macros 0 4] getBBox] xMax]
+        set pair_x [expr {($tuple_mouth + $session_mouth) / 2.0 / $dbu}]
+        set pair_y [expr {($core_bottom + $core_top) / 2}]
+    }
     set backend_width [macro_width [dict get $macros 0 8]]
     set backend_height [macro_height [dict get $macros 0 8]]
     set x [expr {$core_left + round(($pair_x - $macro_channel / 2 - $backend_width - $core_left) / $site_width) * $site_width}]

@@ -52,7 +52,7 @@ set channel_limits {}                ;# um, least and most channel that the row 
 set channel_rows 0                   ;# um of whole-site rows that each pair channel must keep
 set macro_halo 0.54                  ;# rows kept off every macro edge
 set backend_place row                ;# row, or pair: side by side in the band
-set backend_pair_center {}           ;# um, middle of the pair's shared channel
+set backend_pair_center {}           ;# um, middle of the shared channel; empty places it by the rows
 set pin_sequence {}                  ;# each edge's pin order to keep, from scripts/pin_sequence.py
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
