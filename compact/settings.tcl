@@ -11,3 +11,11 @@ set channel_limits {4.644 4.944}
 set channel_rows 3.5
 set backend_place pair
 set pin_sequence compact/pin_sequence.txt
+
+# POWER GRID
+# The same power in a smaller band, and the worst drop lies at clock buffers
+# in the row channels, whose rails reach M9 through single stacked vias. The
+# densest M9 that the kit allows, 0.5 um straps 0.5 um apart, halves the rail
+# stretch between straps and gives each net about two straps in every channel.
+set m9_strap_spacing 0.5
+set m9_strap_pitch 2.0

@@ -175,12 +175,21 @@ proc edge_clock_pins {clock} {
     dict values $found
 }
 
+# The drift may be given apart for the earliest edge flop, the latest edge
+# flop and insertion, since routing can widen their spread.
 proc predicted_margin {clock drift label} {
     global edge_pins flop_pins edge_window insertion_limit
+    lassign $drift early_drift late_drift insertion_drift
+    if {$late_drift eq ""} {
+        set late_drift $early_drift
+    }
+    if {$insertion_drift eq ""} {
+        set insertion_drift $late_drift
+    }
     set middles [dict values [clock_arrivals $clock func_SS $edge_pins]]
-    set early [expr {[tcl::mathfunc::min {*}$middles] + $drift}]
-    set late [expr {[tcl::mathfunc::max {*}$middles] + $drift}]
-    set insertion [expr {[tcl::mathfunc::max {*}[dict values [clock_arrivals $clock func_SS $flop_pins late]]] + $drift}]
+    set early [expr {[tcl::mathfunc::min {*}$middles] + $early_drift}]
+    set late [expr {[tcl::mathfunc::max {*}$middles] + $late_drift}]
+    set insertion [expr {[tcl::mathfunc::max {*}[dict values [clock_arrivals $clock func_SS $flop_pins late]]] + $insertion_drift}]
     lassign $edge_window low high
     set margin [tcl::mathfunc::min [expr {$early - $low}] [expr {$high - $late}] [expr {$insertion_limit - $insertion}]]
     puts [format "CTS %s %s: routed edge flops predicted at %.1f to %.1f ps, insertion %.1f ps, margin %.1f ps" \
@@ -227,7 +236,7 @@ proc pad_root_predicted {port limit} {
     set best {}
     dict for {cell extra} $trim_buffers {
         set buffer [add_root_delay $port $cell [incr added]]
-        set next [predicted_margin $port [expr {$tree_drift + $extra}] "root delay $added (trim $cell)"]
+        set next [predicted_margin $port [lmap drift $tree_drift { expr {$drift + $extra} }] "root delay $added (trim $cell)"]
         remove_root_delay $buffer
         incr added -1
         if {$next > $margin} {

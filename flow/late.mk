@@ -175,10 +175,10 @@ xprop-sim-bad:
 # SIGN-OFF
 # Everything again from a clean build, then the sign-off command and the
 # project's own scripts, on the released layout, on its ECO, on the 1.2 GHz
-# grade, on the grade with spare cells and on its metal-only ECO.
-# Every step runs, and any failure fails the target.
+# grade, on the grade with spare cells, on its metal-only ECO and on the
+# compact derivative. Every step runs, and any failure fails the target.
 signoff:
-	$(MAKE) clean grade-clean spare-clean
+	$(MAKE) clean grade-clean spare-clean compact-clean
 	$(MAKE) gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
@@ -198,6 +198,9 @@ signoff:
 	$(MAKE) --no-print-directory metal-eco-views || exit 1; \
 	signoff run signoff/$(METAL_ECO).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-eco-checks || status=1; \
+	$(MAKE) --no-print-directory compact-views || exit 1; \
+	signoff run signoff/$(COMPACT).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
 	exit $$status
 
 # PICTURES OF THE ROUTED DESIGN

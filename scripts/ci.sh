@@ -65,6 +65,15 @@ step spare-check make spare-check
 step spare-check-bad make spare-check-bad
 step spare-check-used-bad make spare-check-used-bad SPARE_CHECK_DB=build/cft_1200_spare/dplace.odb
 
+# COMPACT DERIVATIVE THROUGH GLOBAL PLACEMENT
+# Its floorplan check holds the slot, the channels, the backend pair and each
+# edge's pin sequence, and must fail on two swapped header pins.
+step compact-flow make compact-flow
+step compact-floorplan-check make compact-check-floorplan
+step compact-floorplan-check-bad make compact-check-floorplan-bad
+step compact-equivalence make compact-equivalence
+step compact-early make compact-early
+
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
