@@ -14,9 +14,11 @@ COMPACT_SETTINGS := compact/settings.tcl
 COMPACT_TARGETS := compact/floorplan_targets.tcl
 COMPACT_PIN_SEQUENCE := compact/pin_sequence.txt
 
+include tools/ir.mk
+
 .PHONY: compact-source compact-flow compact-check-floorplan compact-check-floorplan-bad compact-equivalence \
     compact-early compact-views compact-checks compact-pin-sequence compact-pin-sequence-check compact-picture \
-    compact-read-back compact-pin-table compact-pair-report compact-clean
+    compact-read-back compact-pin-table compact-pair-report compact-placed-ir compact-clean
 
 ifneq ($(BUILD),$(COMPACT_BUILD))
 
@@ -94,6 +96,15 @@ compact-pair-report:
 	    $(LAYPNR) -exit -no_splash -threads 4 -log $(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.log scripts/pair_paths.tcl \
 	    > /dev/null 2>&1 || { tail -5 $(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.log; exit 1; }
 	@cat $(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.rpt
+
+# PLACED IR ESTIMATE
+# The tree database with its M9 straps drawn again at the released pitch of
+# 3.0 um per net, at 2.4 um and at the compact pitch of 2.0 um.
+compact-placed-ir: private FUNC_SDC := $(GRADE_SDC)
+compact-placed-ir:
+	$(call run-placed-ir,$(COMPACT_BUILD)/cts.odb,$(COMPACT_BUILD)/ir/cts_3.0.rpt,3.0,1.0)
+	$(call run-placed-ir,$(COMPACT_BUILD)/cts.odb,$(COMPACT_BUILD)/ir/cts_2.4.rpt,2.4,0.7)
+	$(call run-placed-ir,$(COMPACT_BUILD)/cts.odb,$(COMPACT_BUILD)/ir/cts_2.0.rpt,2.0,0.5)
 
 # OWN SIGN-OFF SCRIPTS ON THE COMPACT LAYOUT
 compact-checks: compact-source
