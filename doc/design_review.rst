@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and had only the requirements and the plan, and its sections on the 1.2 GHz grade, on spare cells and on the metal-only ECO were each reviewed once more before that work was built. The reviewers worked concrete cases through it and reported only faults they could show. The table keeps each fault, what the specification now says, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=collide``).
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and had only the requirements and the plan, and its sections on the 1.2 GHz grade, on spare cells, on the metal-only ECO and on the compact derivative were each reviewed once more before that work was built. The reviewers worked concrete cases through it and reported only faults they could show. The table keeps each fault, what the specification now says, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=collide``).
 
 First review
 ------------
@@ -218,3 +218,40 @@ The section of the plan on the metal-only ECO (Gannett-CFT plan, section "Metal-
      - low
      - Release 2.2 builds under ``build/cft_1200_spare/metal_eco/`` with ``metal-eco-*`` targets.
      - ``make signoff`` from a clean checkout, which builds all five configurations, with Releases 1.0 to 2.1 rebuilt byte for byte
+
+Review of the compact derivative
+--------------------------------
+
+The section of the plan on the compact derivative (Gannett-CFT plan, section "Compact derivative") was given, with the requirements, the whole plan and the released design's sources, to one reviewer who had no part in it. Four faults were shown, one of them high. Where the sign-off of the compact layout will give the final figure, the last column names the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Pins placed again lose the order of Release 1.0. Only the verdict and payload groups were ordered groups. The 546 header pins, the 90 north pins and the 34 south pins got a region only, so their order is the one the pin placer chose (``hdr_ready`` inside the header span, the 16 ``scan_in`` pins together). A new placement in the 32.12 um header third, about 586 slots for 546 pins, would not repeat it, sign-off's frozen pin order would fail only after routing, and the chip would see a new bus order.
+     - high
+     - The floorplan places every pin in its edge's sequence of the Release 2.1 final DEF, on its own layer and in its share of its group's region. The floorplan check compares every edge with the committed sequence, which must equal what that DEF gives, so a difference stops the flow at the floorplan.
+     - The floorplan check's ``pin_sequence`` items (``make compact-check-floorplan``, in CI), its bad case with two header pins swapped by tests/cases/pin_sequence_swapped.awk (``make compact-check-floorplan-bad``, in CI), ``make compact-pin-sequence-check``, and sign-off frozen ``ports`` and ``pin_order`` of ``cft_1200_compact``
+   * - C2
+     - The IR estimate credited the derivative with a shorter path to the supply pins, which it does not have. The block is fed along every M9 strap at a fixed pitch, so the drop follows the local current density, and the band's cells go from 36.6% to about 43.8% of its rows. Release 2.1's 2.55% on VSS then scales to about 3.06%, over the 3% limit. The fallback of more M8 straps does nothing, since the rails reach M9 through single stacked vias.
+     - medium
+     - The M9 pitch is set for the derivative from the start: 0.5 um straps 0.5 um apart, 2.0 um per net, the densest that the kit allows, chosen before routing from a static IR estimate with the workload's power.
+     - The placed IR estimate on the tree database (scripts/placed_ir.tcl) of runs ``compact-2`` and ``compact-3`` (run record Compact derivative: power grid), and sign-off ``ir`` of ``cft_1200_compact`` at 3% per rail
+   * - C3
+     - The channel minimum ignored the site grid. 3.5 um of rows is 64.8 sites, and a 4.58 um channel keeps 63 or 64 sites (3.40 to 3.46 um) when the halo edges fall between sites, as the 5.0 um channel of Release 1.0 kept 3.888 um. The M4 track shift is a move in y and does not narrow a channel.
+     - low
+     - A channel may be 4.644 to 4.944 um, and the derivative takes 4.944 um (71 sites, 3.834 um of rows). The track shift is counted against the band. The first floorplan prints the row budget and stops if it does not close or a channel keeps less than 3.5 um of rows.
+     - The first floorplan's row budget and channel rows (run ``compact-1`` and every later run), and the floorplan check's ``channel`` and ``channel_rows`` items (in CI)
+   * - C4
+     - The backend pair was placed on a wrong data flow. Its read data becomes ``map_valid``, ``map_port`` and ``map_backend``, which feed the S6 decision of the session unit and end in its S7 registers and in the tuple unit's ``insert_hit`` and ``drop_hit``, not in the verdict formatter. The SRAM-to-register class was the tightest of Release 2.1 (+54.0 ps, an estimate).
+     - low
+     - The pair stands between the Feistel and the session and tuple decision logic, halfway between the mouths of the last tuple channel and the first session channel, and its place is judged by both of its SRAM classes at placement and global route.
+     - The pair trials and ``compact-1`` (run record Compact derivative: floorplan), with the address and read classes of scripts/pair_paths.tcl at placement and global route (``make compact-pair-report``), and the clock report's ``register_to_sram`` and ``sram_to_register`` classes on the routed layout
+
+Checked and found sound by the reviewer: the slot and core, the 86 um that stacked backend macros would take of the 97.44 um band, the fit of every pin group in its share, the horizontal tracks of the band against the 576 payload nets, the spare stage's queries for the band and the pair, the predicted tree padding, and the defaults of the stage settings, which rebuild Releases 1.0 to 2.2 unchanged.

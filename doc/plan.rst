@@ -496,3 +496,122 @@ Checks
 - Sign-off passes with the frozen figures at their goals, and every own script passes on the layout, equivalence of the routed netlist to the patched RTL included.
 - The spare check runs on the ECO's database with the list of spares that the ECO used. It accepts those as connected, fails on a used spare that the list does not name, and holds ``dont_touch`` on every tie net and unused spare.
 - The Release 1.1 bench holds every NO_BACKEND verdict to zero in bits 59:33, so the Release 2.2 bench replaces that one rule in its copy: bits 59:45 and 35:33 zero, bits 44:36 the header's session set when bit 32 is 0 and zero when it is 1. ``test=no_backend`` gains directed cases of both kinds, since sign-off takes twelve runs at most, and the bench must fail on the Release 2.1 RTL.
+
+Compact derivative
+------------------
+
+The next chip gives each of its eight trackers a slot about 10% smaller than the Release 1.0 slot. ``cft_1200_compact`` (Release 3.0) is the function of Release 2.2 at 833 ps, with the spare cells of Release 2.1, in that slot. Function, ports, clocks, modes, constraints, port budgets, layers and every other target are the grade's, and Releases 1.0 to 2.2 keep rebuilding byte for byte. The flow's own stages build it. Where a stage held a rule of the Release 1.0 floorplan, it gained a setting whose default keeps that rule, and the derivative's settings give the slot, the channels, the backend pair, the pin sequence, the M9 pitch and the tree aim.
+
+.. list-table:: The two slots
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.0 to 2.2
+     - Compact
+   * - Die
+     - 128.952 x 193.860 um
+     - 122.256 x 183.600 um
+   * - Core
+     - 126.792 x 191.700 um
+     - 120.096 x 181.440 um
+   * - Pair channel
+     - 5.0 um
+     - 4.944 um
+   * - Band between the macro rows
+     - 106.08 um
+     - 97.44 um
+   * - Backend macros
+     - East end of the band, one above the other
+     - A pair in the band
+   * - M9 straps, spacing and pitch per net
+     - 1.0 um and 3.0 um
+     - 0.5 um and 2.0 um
+
+Slot and core
+~~~~~~~~~~~~~
+
+The chip fixes the slot, so the die is exactly 2,264 sites of 0.054 um by 680 rows of 0.270 um: 122.256 x 183.600 um, 22,446 um2 against 24,999 um2 (10.2% smaller), 1.502 times as tall as wide. With the released margin of four rows (1.08 um) the core is 120.096 x 181.440 um, 21,790 um2. The first synthesis at 833 ps gave 3,462.3 um2 of cells and 9,129.1 um2 of macros, so the floorplan starts at 57.8% utilization. The 52% target sized the Release 1.0 die, whereas here the slot comes first, and the floorplan check holds the derivative to its own figures (slot, aspect 1.502, utilization 57.8%).
+
+Row budget
+~~~~~~~~~~
+
+The eight macros of each row take 4 x 8.36 + 4 x 16.72 = 100.32 um of the 120.096 um core, which leaves 19.776 um for the four pair channels and the two row ends.
+
+- Rows stop 0.54 um short of every macro edge and come in whole sites. With the released grid a channel must keep 3.5 um of rows so that the short rails between paired macros reach a strap of each supply net.
+- A halo edge can fall between two sites and cost one site, so the narrowest channel is 1.08 + 66 x 0.054 = 4.644 um. The widest is 19.776 / 4 = 4.944 um, which leaves no row end.
+- We take 4.944 um, because the channels hold the hold buffers of the SRAM inputs. Each channel then keeps 71 whole sites, 3.834 um of rows, against the 3.5 um needed. The backend pair's channel has the same width.
+
+The first floorplan prints the row budget and stops if a channel lies outside 4.644 to 4.944 um or the row does not close. After the taps it measures the rows in every pair channel and stops if any is shorter than 3.5 um.
+
+Band and backend pair
+~~~~~~~~~~~~~~~~~~~~~
+
+The macro rows stand flush with the north and south core edges, so the band between them is 181.44 - 2 x 42 = 97.44 um tall, with 96.36 um of rows. The shift that puts each macro's M4 pins on tracks moves it by less than 48 nm toward the inside of the core, so it comes out of the band and not out of a channel.
+
+Stacked at the east end as before, the two backend macros would take 86 um of the band's height and leave about 10 um for the payload-out and verdict wiring. They therefore stand side by side as a pair in the band, with one shared pin channel of 4.944 um: bank 0 west and mirrored (MY), bank 1 east (R0), both clock pins toward the north. The place follows the data flow. The backend-map address comes from the Feistel and index select (S5). The read data (``map_valid``, ``map_port``, ``map_backend``) goes to the S6 decision of the session unit, whose S7 registers (``write_en``, ``write_data``, ``result_code``) and the tuple unit's ``insert_hit`` and ``drop_hit`` take it, not to the verdict formatter. The session and tuple decision logic sits at the mouths of the row channels, so the pair stands between the Feistel and that logic, and the east strip stays free for payload stage 2 and the verdict register.
+
+The floorplan finds by query the mouths of the last tuple channel and the first session channel of the north row, puts the middle of the pair's channel halfway between them and the pair's middle at the middle of the band, and rounds to sites and rows. The pair then stands at x 37.746 to 59.410 um and y 70.740 to 112.740 um, under the north row's ``u_tuple.u_ram_t30`` and ``u_session.u_ram_s00``. A pair placed across a channel mouth meets that channel's pin wiring and the upper payload wires above its top edge. The place was judged against seven others at global route, by the gcell edges over the adjusted capacity and by the setup slack of the pair's address and read classes at SS. Centred under the first session channel (run ``compact-0``) the pair left 42 edges over the adjusted capacity and +9.9 ps in the address class. At the derived place (run ``compact-1``) it leaves 1 edge and +21.8 ps. Both classes end or start at SRAM pins, so their slacks are estimates (run record Compact derivative: floorplan).
+
+Pins
+~~~~
+
+The chip keeps each edge's bus order. In Release 1.0 only the verdict and payload groups were placed as ordered groups, and the header, north and south pins took the order that the pin placer chose, which a new placement on a new edge would not repeat. The derivative's floorplan therefore reads each edge's pin sequence of the Release 2.1 final layout from a committed list and places every pin in that order:
+
+- Every pin keeps its layer and its share of its group's region, so that the groups keep their thirds of the band's edge.
+- It goes to the nearest track of its layer that lies past the previous pin and at least one track from the last pin on the same layer.
+- Payload out pins take the heights of their payload in pins, and every pin is fixed.
+
+.. list-table:: Pin groups in the compact slot
+   :header-rows: 1
+   :widths: 24 44 14 18
+
+   * - Group
+     - Region
+     - Pins
+     - Layers
+   * - Header
+     - West edge, middle third of the band (32.12 um)
+     - 546
+     - 314 M4, 232 M6
+   * - Payload in
+     - West edge, lower and upper thirds
+     - 288 a third
+     - M4
+   * - Payload out
+     - East edge, at the heights of payload in
+     - 288 a third
+     - M4
+   * - Verdict
+     - East edge, middle third
+     - 97
+     - M4
+   * - AHB, clocks, resets
+     - North edge, 40 um at the middle
+     - 90
+     - 50 M5, 40 M7
+   * - Scan and test
+     - South edge, core width less 5 um at each end
+     - 34
+     - 18 M5, 16 M7
+
+The header third is the tight one. At the flow's spacing of two tracks it holds 335 M4 and 251 M6 slots, 586 in all, for 546 pins. The sequence changes layer irregularly, though, and packing it in order at two tracks would need about 33 um. With the one-track rule the header fits its third, and 61 M4 and 50 M6 neighbours stand one track apart. The floorplan check compares every edge's sequence with the committed sequence, and the committed sequence must equal what the Release 2.1 final DEF gives. A difference therefore stops the flow at the floorplan, not at sign-off, whose frozen table keeps ports and pin order against that DEF.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the released layers: rails on M1 and M2, M9 straps along the die joined to the rails by single stacked vias, and M5 and M8 over the macros. Only the M9 pitch changes, to 0.5 um straps 0.5 um apart, 2.0 um per net, the densest that the kit allows for straps as long as the die. The block pins are the M9 straps, so the chip grid lands on the new pitch.
+
+About 132 mW at TT now flows in 10% less area, and the cells of the band sit denser (about 43.8% of its rows against 36.6% in Release 2.1). The block is fed along every M9 strap, so the drop follows the local current density, and Release 2.1's 2.55% on VSS scaled by density comes to about 3.06%, over the specification's 3%. The worst standard cells are clock buffers in the row channels, which switch every cycle, many at high drive: the delay buffers of the ``clk`` and ``hclk`` roots and of the SRAM clocks in the top rows of the first session channel, under the clock pins, and the SRAM clock drivers at the channel mouths. A channel's rows are pieces 3.834 um long between halos, and their rails reach M9 only where a strap crosses them, each through one stacked via. At 3.0 um per net such a piece is crossed by one or two straps of each net, at 2.0 um by about two, so the rail runs less far to a via and the current shares more vias. More M8 straps over the band would not help, since the rails reach the straps only through those vias.
+
+The pitch was chosen before routing, from a static IR estimate on the tree database of run ``compact-2``. The worst drop at a standard cell, the figure that moves with the pitch, fell from 5.98 mV at 3.0 um per net to 5.31 mV at 2.4 um and 3.88 mV at 2.0 um, and the tree database of ``compact-4`` ranks the pitches the same way. The estimate reads low. On the tree database of Release 2.1 it gives 0.74% on VDD and 0.98% on VSS, where sign-off of that layout measured 1.53% and 2.55%, so it serves to compare pitches, and sign-off's IR check must show the routed drop within 3% per rail (run record Compact derivative: power grid).
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps the released structure, and the padding ahead of the ``clk`` root is chosen by prediction as in Release 2.1. The tree step adds delay buffers while the smallest of three predicted margins grows (to 280 ps and to 320 ps at the edge flops, and to the 350 ps insertion limit), then tries the trim buffer in place of the next one and keeps it if the margin is larger. The trunk and band are shorter, so the tree before padding is about 10 ps faster than the grade's. The drift from the tree step to the routed tree is the derivative's own and is given apart for the earliest edge flop, the latest edge flop and insertion, since routing widens their spread: 16.5, 22.3 and 25.8 ps, measured on run ``compact-1``, where the grade's runs had given one figure of 14.8 ps. A BUFx4f trim ahead of the first delay buffer adds about 3.5 ps to each (run ``compact-trim``), and it is the only trim tried. A whole delay buffer moves every arrival by 22 ps at SS. With these figures the tree step of run ``compact-4`` chose five delay buffers and the trim, and the routed edge flops came to 300.4 to 308.1 ps at SS with an insertion of 333.8 ps. The ``hclk`` tree keeps the grade's padding and trim.
+
+Spare cells
+~~~~~~~~~~~
+
+The Release 2.1 cluster of 15 cells and its rules stay as they are: locked once legalized, ``dont_touch`` on gates and ties, the spare flop on the tree, every logic cell of the band within 20 um of a cluster and every spare within 1 um of its planned place. The spare stage finds the band and the backend pair in it by query. In the compact band (1.080 to 121.176 um by 43.644 to 139.980 um) it places 35 clusters on 7 by 5 tiles of 17.16 by 19.27 um, and the worst cell lies 15.63 um from its cluster at placement. The spare check on the final layout measures the distance again.
