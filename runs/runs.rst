@@ -8,49 +8,55 @@ clocks are ideal, so these figures are estimates. Area is standard-cell area
 without taps, and cells leave out taps and macros, as sign-off counts them. DRC is
 counted once the design is routed.
 
-==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
-Run         Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area um2  Cells   Commit   Record
-==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
-size-4      synthesis         +2        0         n/a        n/a       n/a  3,432     21,200  af64cd6  Sizing
-size-2      detailed place    +77.3     0         +10.7      0.099     n/a  4,256     24,491  af64cd6  Sizing
-place-bare  detailed place    -25.1     -53.4     +11.2      0.100     n/a  4,179     23,899  af64cd6  Placed timing
-place-1     detailed place    +145.4    0         +11.2      0.100     n/a  4,207     23,896  af64cd6  Placed timing
-ci-faults   stopped as meant  n/a       n/a       n/a        n/a       n/a  n/a       n/a     26566dc  CI faults
-cts-1       GDS and views     +79.2     0         +28.7      13        0    4,715     30,267  2484530  Clock tree
-cts-2       GDS and views     +34.7     0         +21.5      13        0    4,598     29,043  2484530  Clock tree
-cts-3       GDS and views     +80.0     0         +18.5      13        0    4,602     28,938  2484530  Clock tree
-cts-4       GDS and views     +97.3     0         +25.6      7         82   4,599     28,733  2484530  Routing and hand-off
-eco-8       GDS               +97.3     0         +26.5      7         n/a  4,665     29,630  2484530  Routing and hand-off
-hb-all      GDS and views     +101.5    0         +31.8      7         0    4,642     29,964  2484530  Routing and hand-off
-signoff-1   whole sign-off    +83.2     0         +10.6      n/a       0    4,673     30,469  d10819a  Sign-off
-signoff-2   sign-off, layout  +99.5     0         +9.1       2         0    4,694     30,828  7a3ea1e  Sign-off
-signoff-3   SIGNOFF PASS      +99.5     0         +9.1       2         0    4,694     30,828  8a7faf0  Sign-off
-signoff-4   SIGNOFF PASS      +99.5     0         +9.1       2         0    4,694     30,828  16b5c2f  Sign-off
-hold-1      GDS and views     +99.9     0         +5.3       1         0    4,619     29,542  e68b326  Hold closure
-hold-2      GDS               +90.6     0         +7.2       1         0    4,690     30,602  e68b326  Hold closure
-hold-3      GDS               +103.0    0         +4.8       3         0    4,676     28,718  e68b326  Hold closure
-hold-4      GDS               +84.7     0         +5.3       1         0    4,601     28,155  e68b326  Hold closure
-hold-5      global route      +84.4     0         -12.5      2         n/a  n/a       n/a     e68b326  Hold closure
-hold-6      GDS and views     +103.8    0         +5.0       1         0    4,592     28,041  636887a  Hold closure
-hold-7      GDS               +99.9     0         +5.4       2         0    4,590     28,038  636887a  Hold closure
-route-1     GDS and views     +90.7     0         +5.2       100       0    4,593     28,041  636887a  Hold closure
-signoff-5   SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  9a96eb8  Sign-off
-release-1   SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  0055026  Sign-off
-hold-8      GDS               +103.8    0         +9.4       1         0    4,630     28,570  0055026  Hold closure
-eco1-1      SIGNOFF FAIL      +103.8    0         +4.8       1         0    4,592     28,043  a89187d  Release 1.1 ECO
-eco1-2      SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,043  41d1aed  Release 1.1 ECO
-release-2   SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,043  2113a59  Release 1.1 ECO
-grade-base  timing at 833 ps  -6.2      -8.0      n/a        n/a       n/a  4,592     28,041  e43ea77  1.2 GHz grade
-grade-1     SIGNOFF FAIL      +53.1     0         +7.6       314       0    4,597     28,374  e43ea77  1.2 GHz grade
-grade-2     GDS and views     +43.7     0         +7.0       1         0    4,629     28,783  4946bc9  1.2 GHz grade
-grade-3     GDS and views     +57.5     0         +7.1       3         0    4,597     28,339  4946bc9  1.2 GHz grade
-grade-4     SIGNOFF PASS      +56.8     0         +7.1       2         0    4,616     28,573  a406bac  1.2 GHz grade
-release-3   SIGNOFF PASS      +56.8     0         +7.1       2         0    4,616     28,573  c3efcf1  Sign-off
-spare-1     SIGNOFF PASS      +54.3     0         +6.9       1         0    4,655     28,817  924a081  Release 2.1
-release-4   SIGNOFF PASS      +54.3     0         +6.9       1         0    4,655     28,817  8c2ad31  Sign-off
-metal-1     SIGNOFF PASS      +54.3     0         +6.9       n/a       0    4,655     28,817  701a661  Release 2.2
-release-5   SIGNOFF PASS      +54.3     0         +6.9       n/a       0    4,655     28,817  572de0f  Sign-off
-==========  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
+============  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
+Run           Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area um2  Cells   Commit   Record
+============  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
+size-4        synthesis         +2        0         n/a        n/a       n/a  3,432     21,200  af64cd6  Sizing
+size-2        detailed place    +77.3     0         +10.7      0.099     n/a  4,256     24,491  af64cd6  Sizing
+place-bare    detailed place    -25.1     -53.4     +11.2      0.100     n/a  4,179     23,899  af64cd6  Placed timing
+place-1       detailed place    +145.4    0         +11.2      0.100     n/a  4,207     23,896  af64cd6  Placed timing
+ci-faults     stopped as meant  n/a       n/a       n/a        n/a       n/a  n/a       n/a     26566dc  CI faults
+cts-1         GDS and views     +79.2     0         +28.7      13        0    4,715     30,267  2484530  Clock tree
+cts-2         GDS and views     +34.7     0         +21.5      13        0    4,598     29,043  2484530  Clock tree
+cts-3         GDS and views     +80.0     0         +18.5      13        0    4,602     28,938  2484530  Clock tree
+cts-4         GDS and views     +97.3     0         +25.6      7         82   4,599     28,733  2484530  Routing and hand-off
+eco-8         GDS               +97.3     0         +26.5      7         n/a  4,665     29,630  2484530  Routing and hand-off
+hb-all        GDS and views     +101.5    0         +31.8      7         0    4,642     29,964  2484530  Routing and hand-off
+signoff-1     whole sign-off    +83.2     0         +10.6      n/a       0    4,673     30,469  d10819a  Sign-off
+signoff-2     sign-off, layout  +99.5     0         +9.1       2         0    4,694     30,828  7a3ea1e  Sign-off
+signoff-3     SIGNOFF PASS      +99.5     0         +9.1       2         0    4,694     30,828  8a7faf0  Sign-off
+signoff-4     SIGNOFF PASS      +99.5     0         +9.1       2         0    4,694     30,828  16b5c2f  Sign-off
+hold-1        GDS and views     +99.9     0         +5.3       1         0    4,619     29,542  e68b326  Hold closure
+hold-2        GDS               +90.6     0         +7.2       1         0    4,690     30,602  e68b326  Hold closure
+hold-3        GDS               +103.0    0         +4.8       3         0    4,676     28,718  e68b326  Hold closure
+hold-4        GDS               +84.7     0         +5.3       1         0    4,601     28,155  e68b326  Hold closure
+hold-5        global route      +84.4     0         -12.5      2         n/a  n/a       n/a     e68b326  Hold closure
+hold-6        GDS and views     +103.8    0         +5.0       1         0    4,592     28,041  636887a  Hold closure
+hold-7        GDS               +99.9     0         +5.4       2         0    4,590     28,038  636887a  Hold closure
+route-1       GDS and views     +90.7     0         +5.2       100       0    4,593     28,041  636887a  Hold closure
+signoff-5     SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  9a96eb8  Sign-off
+release-1     SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,041  0055026  Sign-off
+hold-8        GDS               +103.8    0         +9.4       1         0    4,630     28,570  0055026  Hold closure
+eco1-1        SIGNOFF FAIL      +103.8    0         +4.8       1         0    4,592     28,043  a89187d  Release 1.1 ECO
+eco1-2        SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,043  41d1aed  Release 1.1 ECO
+release-2     SIGNOFF PASS      +103.8    0         +4.8       1         0    4,592     28,043  2113a59  Release 1.1 ECO
+grade-base    timing at 833 ps  -6.2      -8.0      n/a        n/a       n/a  4,592     28,041  e43ea77  1.2 GHz grade
+grade-1       SIGNOFF FAIL      +53.1     0         +7.6       314       0    4,597     28,374  e43ea77  1.2 GHz grade
+grade-2       GDS and views     +43.7     0         +7.0       1         0    4,629     28,783  4946bc9  1.2 GHz grade
+grade-3       GDS and views     +57.5     0         +7.1       3         0    4,597     28,339  4946bc9  1.2 GHz grade
+grade-4       SIGNOFF PASS      +56.8     0         +7.1       2         0    4,616     28,573  a406bac  1.2 GHz grade
+release-3     SIGNOFF PASS      +56.8     0         +7.1       2         0    4,616     28,573  c3efcf1  Sign-off
+spare-1       SIGNOFF PASS      +54.3     0         +6.9       1         0    4,655     28,817  924a081  Release 2.1
+release-4     SIGNOFF PASS      +54.3     0         +6.9       1         0    4,655     28,817  8c2ad31  Sign-off
+metal-1       SIGNOFF PASS      +54.3     0         +6.9       n/a       0    4,655     28,817  701a661  Release 2.2
+release-5     SIGNOFF PASS      +54.3     0         +6.9       n/a       0    4,655     28,817  572de0f  Sign-off
+compact-0     global route      +13.3     0         +6.2       42        n/a  -         -       effa066  Compact floorplan
+compact-1     final DEF         +13.5     0         +5.2       1         0    -         -       d48785f  Compact floorplan
+compact-2     final DEF         +39.8     0         +6.8       -         -    -         -       d48785f  Compact power grid
+compact-trim  final DEF         +17.4     0         +4.7       -         -    -         -       d48785f  Compact power grid
+compact-3     final DEF         +22.9     0         +5.8       1         0    -         -       3ad0988  Compact power grid
+compact-4     final DEF         +22.0     0         +6.4       1         0    4,602     28,321  55e5bbb  Compact power grid
+============  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
 ``size-2`` is the flow with ``FEISTEL_UNROLL`` set to 2 for synthesis only.
@@ -132,3 +138,21 @@ PASS.
 equals ``metal-1`` byte for byte. Releases 1.0 to 2.0 in that run equal
 ``release-4``, and Release 2.1 equals ``spare-1``.
 
+
+The ``compact-`` runs are the compact derivative ``cft_1200_compact`` of
+Release 3.0 in its own build folder (run records Compact derivative: floorplan
+and Compact derivative: power grid), each on the commit named with the one
+change that this paragraph gives. ``compact-0`` stopped after the global route,
+with the backend pair centred under the first session channel of the north
+row, and its figures are those of the global route after repair. ``compact-1``
+places the pair by query and runs to the final DEF with the tree aim of
+Release 2.1. ``compact-2`` takes the compact layout's own tree drift, 16.5 ps
+at the earliest edge flop and 25.8 ps at the latest. ``compact-trim`` is a
+trial with five delay buffers and a BUFx4f trim forced ahead of the ``clk``
+root, and ``compact-3`` is ``compact-2`` with the M9 straps at 2.0 um per net. ``compact-4``
+is the commit named, with the drift given apart for the earliest and latest
+edge flop and for insertion, and the BUFx4f trim. From ``compact-1`` on, WNS and
+Hold are the flow's final setup at SS and hold at FF on extracted parasitics.
+The overflow and DRC count of ``compact-2`` and ``compact-trim`` and the cell
+report of every run before ``compact-4`` were not kept. No sign-off of a
+compact layout is recorded yet.
