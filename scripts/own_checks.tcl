@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 # LIMITS
-set utilization_pct {51.0 53.0}      ;# synthesized cells and macros over the core
+set utilization_pct [lmap offset {-1 1} { format %.1f [expr {100 * $target_utilization + $offset}] }] ;# within a point of the plan
 set slvt_limit_pct 32.0              ;# share of cells
 set hold_area_limit_pct 10.0         ;# share of cell area
 set cell_count_range {24000 36000}   ;# the corrected plan of 30,000, within a fifth
