@@ -23,6 +23,18 @@ all: ci-flow
 ci:
 	bash scripts/ci.sh
 
+# PATCHED SOURCES
+# $(1) folder, $(2) patches in the order that they apply. The folder gets a copy
+# of the RTL, model and bench with every patch applied.
+define patch-sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl model tb $(1)/
+	for patch in $(2); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+	done
+endef
+
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs changes. Each stage
 # depends on a file of the sums of its inputs, which is rewritten only when they differ.
@@ -44,7 +56,7 @@ LAYOUT_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) tools/tools.mk
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FLOORPLAN_INPUTS ?=
 $(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(FLOORPLAN_SCRIPT) $(FLOORPLAN_INPUTS) $(LAYOUT_INPUTS)))
-$(eval $(call stamp,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS)))
+$(eval $(call stamp,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl flow/pdn_grid.tcl $(LAYOUT_INPUTS)))
 $(eval $(call stamp,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(LAYOUT_INPUTS)))
 $(eval $(call stamp,place,$(BUILD)/scan_swap.odb flow/place.tcl $(LAYOUT_INPUTS)))
 $(eval $(call stamp,stitch,$(BUILD)/place.odb flow/scan_stitch.tcl $(LAYOUT_INPUTS)))

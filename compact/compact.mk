@@ -28,12 +28,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FUNC_SDC=$(GR
 
 # PATCHED SOURCES
 $(COMPACT_SRC)/patched: $(COMPACT_PATCHES) $(RTL_FILES) $(BENCH_SOURCES)
-	rm -rf $(COMPACT_SRC)
-	mkdir -p $(COMPACT_SRC)
-	cp -r rtl model tb $(COMPACT_SRC)/
-	for patch in $(COMPACT_PATCHES); do \
-	    patch -p1 -s --no-backup-if-mismatch -d $(COMPACT_SRC) < $$patch || exit 1; \
-	done
+	$(call patch-sources,$(COMPACT_SRC),$(COMPACT_PATCHES))
 	touch $@
 
 compact-source: $(COMPACT_SRC)/patched

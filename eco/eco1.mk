@@ -18,12 +18,7 @@ ifneq ($(FINAL),$(ECO_FINAL))
 
 # PATCHED SOURCES
 $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(BENCH_SOURCES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
+	$(call patch-sources,$(ECO_SRC),$(ECO_PATCHES))
 	touch $@
 
 $(ECO_RTL_FILES): $(ECO_SRC)/patched ;

@@ -29,12 +29,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_
 # PATCHED SOURCES
 # ECO patches first, in name order, then the grade's.
 $(GRADE_SRC)/patched: $(GRADE_PATCHES) $(RTL_FILES) $(BENCH_SOURCES)
-	rm -rf $(GRADE_SRC)
-	mkdir -p $(GRADE_SRC)
-	cp -r rtl model tb $(GRADE_SRC)/
-	for patch in $(GRADE_PATCHES); do \
-	    patch -p1 -s --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; \
-	done
+	$(call patch-sources,$(GRADE_SRC),$(GRADE_PATCHES))
 	touch $@
 
 grade-source: $(GRADE_SRC)/patched

@@ -20,12 +20,7 @@ ifneq ($(BUILD),$(SPARE_BUILD))
 
 # PATCHED SOURCES
 $(METAL_ECO_SRC)/patched: $(METAL_ECO_PATCHES) $(RTL_FILES) $(BENCH_SOURCES)
-	rm -rf $(METAL_ECO_SRC)
-	mkdir -p $(METAL_ECO_SRC)
-	cp -r rtl model tb $(METAL_ECO_SRC)/
-	for patch in $(METAL_ECO_PATCHES); do \
-	    patch -p1 -s --no-backup-if-mismatch -d $(METAL_ECO_SRC) < $$patch || exit 1; \
-	done
+	$(call patch-sources,$(METAL_ECO_SRC),$(METAL_ECO_PATCHES))
 	touch $@
 
 $(METAL_ECO_RTL_FILES): $(METAL_ECO_SRC)/patched ;

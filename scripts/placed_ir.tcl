@@ -30,26 +30,7 @@ if {$m9_trial} {
         set m9_strap_spacing $::env(IR_M9_SPACING)
     }
 
-    set_voltage_domain -name CORE -power VDD -ground VSS
-
-    define_pdn_grid -name core -voltage_domains CORE -pins M9
-    add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-    add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-    add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
-        -pitch $m9_strap_pitch -offset $m9_strap_offset -extend_to_boundary
-    add_pdn_connect -grid core -layers {M1 M2}
-    add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
-
-    define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
-        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-    add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-        -pitch $m5_strap_pitch -offset $m5_strap_offset
-    add_pdn_stripe -grid sram -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
-        -pitch $m8_strap_pitch -offset $m8_strap_offset
-    add_pdn_connect -grid sram -layers {M4 M5}
-    add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08}
-    add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
-
+    source flow/pdn_grid.tcl
     pdngen -ripup
     pdngen
 }

@@ -24,12 +24,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) FUNC_SDC=$(GRADE_
 # PATCHED SOURCES
 # ECO patches, the grade's, then the Release 2.1 bench patch.
 $(SPARE_SRC)/patched: $(SPARE_PATCHES) $(RTL_FILES) $(BENCH_SOURCES)
-	rm -rf $(SPARE_SRC)
-	mkdir -p $(SPARE_SRC)
-	cp -r rtl model tb $(SPARE_SRC)/
-	for patch in $(SPARE_PATCHES); do \
-	    patch -p1 -s --no-backup-if-mismatch -d $(SPARE_SRC) < $$patch || exit 1; \
-	done
+	$(call patch-sources,$(SPARE_SRC),$(SPARE_PATCHES))
 	touch $@
 
 spare-source: $(SPARE_SRC)/patched
