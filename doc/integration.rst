@@ -193,6 +193,156 @@ A top that takes Release 2.1 needs no change of floorplan, routing or
 constraints to take Release 2.2. Its verdict consumer may use bits 44:36 of a
 NO_BACKEND verdict with ``decoded`` 0.
 
+Compact derivative (Release 3.0)
+--------------------------------
+
+``cft_1200_compact`` is the function of Release 2.2 at 833 ps, with the spare
+cells of Release 2.1, in the slot of the next chip, which is 10.2% smaller
+(Gannett-CFT plan, Compact derivative). It is a new layout with its own
+floorplan, power grid and clock tree. ``make compact-views`` writes its views
+into ``build/cft_1200_compact/final/`` under the names of the table below.
+Its figures come from run ``compact-4`` at commit 55e5bbb, which passed every
+sign-off check but the record and every own script (run record Compact
+derivative: closure). For the chip:
+
+- ``cft.lef`` is new. Its ``SIZE`` is 122.256 by 183.6 um (2,264 sites by 680 rows, 22,446 um2), where Releases 1.0 to 2.2 are 128.952 by 193.860 um.
+- Every signal pin keeps its name, direction, edge and layer, and its place in its edge's order. Sign-off's frozen check compared ports and pin order with the Release 2.1 final DEF and found 0 changes. Only the pin coordinates move, since each group keeps its share of a shorter edge.
+- The M9 supply straps keep their nets, layer and width, and change in pitch, number and coordinates (below).
+- ``cft_func.sdc`` and ``cft_shift.sdc`` time the block with the grade's constraints, ``clk`` at 833 ps, and every port budget is unchanged.
+- The netlist and the Liberty views are new, and the verdict function is that of Release 2.2.
+
+A top that took Release 2.1 or 2.2 needs the new outline, must connect to the
+new pin coordinates and must draw its grid again for the new straps. The bus
+order along every edge stays as it was, so the top's routing order does not
+change.
+
+The floorplan places the pins of each edge in the sequence of the Release 2.1
+final DEF, each on its own layer and in its group's share of the edge. ``make
+compact-pin-table`` gives this table from the final DEF. Positions are in um
+from the die's lower-left corner, along the edge:
+
+=================  ====  =====  ======  =========================================================================
+Group              Pins  Edge   Layers  Span along the edge (um)
+=================  ====  =====  ======  =========================================================================
+Header in          545   West   M4 M6   75.792 to 107.832
+Header ready       1     West   M4      98.400 to 98.424 (hdr_ready)
+Payload in         576   West   M4      45.648 to 70.584, 115.008 to 139.896
+Payload out        576   East   M4      45.648 to 70.584, 115.008 to 139.896
+Verdict            97    East   M4      82.896 to 91.224
+AHB in             52    North  M5 M7   41.184 to 41.208 (htrans[0]), 69.120 to 75.192
+AHB out            34    North  M5 M7   73.856 to 81.096
+Clocks and resets  4     North  M5 M7   49.440 to 49.464 (clk), 71.232 to 74.616 (hclk, rst_n, hresetn)
+Scan and test      34    South  M5 M7   6.144 to 6.944 (scan_in), 60.224 to 70.872 (scan_out, scan_en, test_mode)
+=================  ====  =====  ======  =========================================================================
+
+The header pins take 32.04 um of the west edge, against 35.45 um in Release
+1.0. ``pay_out[i]`` still lies at exactly the height of ``pay_in[i]``.
+
+The block's supply pins are its M9 straps, which run the full height of the
+die. They are 0.5 um wide as before, now 0.5 um apart at 2.0 um per net, where
+Releases 1.0 to 2.2 have them 1.0 um apart at 3.0 um per net (Power, below).
+``make compact-pin-table`` gives them from the final DEF:
+
+===  =====  ======  ==========  ==========  ================
+Net  Layer  Straps  Width (um)  Pitch (um)  From and to (um)
+===  =====  ======  ==========  ==========  ================
+VDD  M9     60      0.500       2.000       2.370 to 120.870
+VSS  M9     60      0.500       2.000       1.370 to 119.870
+===  =====  ======  ==========  ==========  ================
+
+The chip's grid must land on every one of these straps, net to net, since
+sign-off fed each strap along its whole length. A chip grid drawn for the
+3.0 um pitch of the earlier releases does not match them.
+
+The 16 scan chains keep their pins. ``make compact-pin-table`` counts them in
+the final DEF:
+
+=====  ===========  =====  ===================================================
+Chain  Input        Flops  Note
+=====  ===========  =====  ===================================================
+0      scan_in[0]   456
+1      scan_in[1]   456
+2      scan_in[2]   455
+3      scan_in[3]   455
+4      scan_in[4]   455
+5      scan_in[5]   455    lockup latch scan_lockup_5 after the first 92 flops
+6      scan_in[6]   455
+7      scan_in[7]   455
+8      scan_in[8]   455
+9      scan_in[9]   455
+10     scan_in[10]  456
+11     scan_in[11]  456
+12     scan_in[12]  456
+13     scan_in[13]  456
+14     scan_in[14]  456
+15     scan_in[15]  456
+=====  ===========  =====  ===================================================
+
+A chain of 455 flops (chains 2 to 9) delivers the complement of what went in.
+Against the table of Release 1.0 (Scan, below), chains 2 and 3 hold one flop
+fewer. The 35 spare flops are on no chain.
+
+The edge groups stand in the window of 280 to 320 ps at SS:
+
+==============  =======  ==================  ==================  ==================
+Edge group      Flops    SS (ps)             TT (ps)             FF (ps)
+==============  =======  ==================  ==================  ==================
+Header in       530      301.3 to 304.8      226.1 to 230.2      183.8 to 188.3
+``hdr_ready``   1        304.9               229.6               187.1
+Payload in      576      301.6 to 307.9      227.4 to 233.0      184.7 to 190.6
+Payload out     576      300.4 to 308.1      226.2 to 233.2      184.3 to 190.8
+Verdict         97       301.8 to 306.0      227.4 to 230.7      185.3 to 188.3
+AHB in          49       308.3 to 309.8      230.8 to 232.3      186.8 to 188.3
+AHB out         36       308.4 to 309.8      231.2 to 232.3      187.3 to 188.3
+==============  =======  ==================  ==================  ==================
+
+=========================  ==============  ==============  ==============
+Tree                       SS (ps)         TT (ps)         FF (ps)
+=========================  ==============  ==============  ==============
+``clk`` mean flop arrival  304.4           229.4           187.0
+``clk`` insertion          333.8           250.6           204.5
+``clk`` skew               49.1            46.3            44.9
+Spare flops on ``clk``     301.4 to 306.9  227.4 to 232.1  185.0 to 189.8
+``hclk`` mean arrival      308.8           231.4           187.5
+``hclk`` insertion         328.9           246.4           199.6
+``hclk`` skew              1.5             1.5             1.5
+=========================  ==============  ==============  ==============
+
+The ``clk`` figures count the 35 spare flops, and insertion and skew also
+count the SRAM clock pins. The SRAM
+clock pins lead the mean flop arrival by 19.8 to 44.1 ps at SS, 18.4 to 42.5
+ps at TT and 16.8 to 41.1 ps at FF, on the macros' typical-only view
+(estimates). Sign-off's worst slack is +22.0 ps for setup at SS and +6.4 ps
+for hold at FF, against +54.3 and +6.9 ps in Release 2.1.
+
+=========================================  ==================================
+Figure (TT, workload of the bench)         Value
+=========================================  ==================================
+Power                                      131.5 mW
+of which the SRAMs                         111.2 mW (estimate)
+Static IR drop, ``VDD``                    0.93% (6.5 mV of 0.7 V)
+Static IR drop, ``VSS``                    1.44% (10.1 mV)
+=========================================  ==================================
+
+The SRAM figure adds 3.4 mW for each 256x64 macro and 2.3 mW for each 256x32
+macro to the macros' own typical power, so the power and the drop are
+estimates. The worst ``VDD`` drop is at ``clkbuf_0_clk``, the first buffer of
+the ``clk`` tree, in the channel of the backend pair. The worst ``VSS`` drop
+is at an SRAM clock delay buffer at the top of the session channel between
+``u_session.u_ram_s00`` and ``u_session.u_ram_s10``, under the clock pins.
+The chip's own drop adds to the block's.
+
+The 35 spare clusters stand on 7 by 5 tiles of 17.16 by 19.27 um, and every
+logic cell of the band has one within 15.58 um. The rules of Metal-only fixes
+above hold, but the spare table there gives the places of Releases 2.1 and
+2.2, not these. No spare table of the compact layout has been generated yet.
+
+``make compact-read-back`` read the views back against the routed design, and
+174 of its 177 items match. The other three are the hold of a rising ``hsel``
+at SS, TT and FF, which the views state 13.5, 10.3 and 8.4 ps stricter than
+the routed timing. The error is on the safe side, as in the earlier releases.
+The orientation rules of Placement on the chip, below, are unchanged.
+
 Hand-off views
 --------------
 

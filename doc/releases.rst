@@ -29,7 +29,133 @@ only records and documents.
 
 The RTL of Release 1.0 is frozen at commit d10819a, the last change to rtl/.
 Release 1.1 changes it only through eco/rtl.patch, Releases 2.0 and 2.1 not at
-all, and Release 2.2 only through metal_eco/rtl.patch.
+all, and Release 2.2 only through metal_eco/rtl.patch. Release 3.0 takes the
+RTL of Release 2.2 as it is.
+
+Release 3.0
+-----------
+
+Release 3.0, ``cft_1200_compact``, is the compact derivative for the next
+chip, which gives each of its trackers a slot 10.2% smaller than the Release
+1.0 slot. It has the function of Release 2.2 at 833 ps and the spare cells of
+Release 2.1, in a die of 122.256 x 183.600 um (Gannett-CFT plan, Compact
+derivative). Ports and their order along each edge, clocks, modes,
+constraints, port budgets, layers and every target but the outline are those
+of the grade.
+
+- Its sources are those of Release 2.2: the base RTL with the patches of Releases 1.1 and 2.2, and the bench and model of Release 2.2. No RTL, bench or model was changed.
+- Its configuration, signoff/cft_1200_compact.toml, includes the locked signoff/cft_1200_compact.limits.toml, which holds the grade's limits with a die area of 22,440 to 22,450 um2, and has the modes ``func`` and ``shift``. Its frozen table keeps ports and pin order against the Release 2.1 final DEF.
+- It builds under build/cft_1200_compact/ through the flow's own stages, with the ``compact-*`` make targets and the settings in compact/: the slot, the pair channels of 4.944 um, the backend pair between the channel mouths, each edge's pin sequence of Release 2.1 (compact/pin_sequence.txt), the M9 straps at 2.0 um per net and the tree aim. Where a stage held a rule of the Release 1.0 floorplan, it gained a setting whose default keeps that rule.
+- The tree step takes its drift apart for the earliest edge flop, the latest edge flop and insertion, since routing widens their spread in the compact layout (run record Compact derivative: closure).
+
+The release run of Release 3.0 has not been made yet. The release run and its
+commit are given in the README. The figures below come from run
+``compact-4``, the whole flow from synthesis to GDS and views at commit
+55e5bbb, and from the own scripts on its layout:
+
+- ``signoff run signoff/cft_1200_compact.toml`` without ``--record`` passed 29 checks and failed only its record, because runs/signoff.csv has no row for the configuration yet.
+- Every own script passed on the layout: the clock report at SS, TT and FF in function mode and FF in shift mode, own checks, the hold-buffer report, scan shift through all 16 chains, the four-state reset simulation, equivalence of the routed netlist to the Release 2.2 RTL, the floorplan check with the derivative's targets, the pin sequence check and the spare check.
+- ``make compact-read-back`` matched 174 of 177 items (below).
+
+The frozen figures against the goals of signoff/cft_1200_compact.toml:
+
++------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Item                               | Goal                               | Release 3.0                        | Source                             |
++====================================+====================================+====================================+====================================+
+| Ports against the Release 2.1      | no change                          | 0 changes                          | sign-off frozen                    |
+| final DEF                          |                                    |                                    |                                    |
++------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Pin order along each edge against  | no change                          | 0 changes                          | sign-off frozen, and the floorplan |
+| the Release 2.1 final DEF          |                                    |                                    | check ``pin_sequence`` on every    |
+|                                    |                                    |                                    | edge                               |
++------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Die area                           | 22,440 to 22,450 um2 (limits)      | 22,446.2 um2, 122.256 x 183.600 um | sign-off goals                     |
++------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Outline, pin and strap coordinates | change on purpose, so not kept     | new abstract, ``SIZE`` 122.256 by  | ``make compact-pin-table``,        |
+|                                    |                                    | 183.6 um                           | read-back                          |
++------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+
+The worst slack by corner and mode, from sign-off:
+
++-------+-------------+-------------+-------------+----------+----------+---------+
+| Mode  | Setup SS    | Setup TT    | Setup FF    | Hold SS  | Hold TT  | Hold FF |
++=======+=============+=============+=============+==========+==========+=========+
+| func  | +22.0 ps    | +161.6 ps   | +193.2 ps   | +21.7 ps | +12.0 ps | +6.4 ps |
++-------+-------------+-------------+-------------+----------+----------+---------+
+| shift | +4,888.0 ps | +4,887.8 ps | +4,892.1 ps | +21.7 ps | +12.0 ps | +6.4 ps |
++-------+-------------+-------------+-------------+----------+----------+---------+
+
+Targets against results, beside those of Release 2.1:
+
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Item                            | Target                             | Release 2.1 (``cft_1200_spare``)   | Release 3.0 (``cft_1200_compact``) | Source                             |
++=================================+====================================+====================================+====================================+====================================+
+| Core clock                      | 833 ps                             | 833 ps                             | 833 ps                             | sign-off sdc                       |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Outline                         | die area 24,990 to 25,000 um2 in   | 128.952 x 193.860 um, 24,999 um2   | 122.256 x 183.600 um, 22,446.2     | sign-off goals and frozen          |
+|                                 | the Release 1.0 slot, 22,440 to    |                                    | um2; ports and pin order unchanged |                                    |
+|                                 | 22,450 um2 in the compact slot     |                                    | against Release 2.1                |                                    |
+|                                 | (limits)                           |                                    |                                    |                                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Setup, both modes, every corner | no negative slack                  | +54.3 ps worst (func, SS)          | +22.0 ps worst (func, SS)          | sign-off slack                     |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Hold, both modes, every corner  | no negative slack                  | +6.9 ps worst (FF)                 | +6.4 ps worst (FF, both modes)     | sign-off slack                     |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Setup by class at SS (func)     | no negative slack                  | registers +57.1, register to SRAM  | registers +22.0, register to SRAM  | clock report (SRAM classes are     |
+|                                 |                                    | +59.2, SRAM to register +54.0,     | +43.9, SRAM to register +48.9,     | estimates)                         |
+|                                 |                                    | port in +81.1, port out +88.0,     | port in +109.1, port out +86.9,    |                                    |
+|                                 |                                    | payload +613.7 ps                  | payload +611.7 ps                  |                                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Vt mix                          | SLVT at most 32% of cells          | 4.7% of 28,817 cells               | 3.3% of 28,321 cells, and 3.3% of  | own checks                         |
+|                                 |                                    |                                    | the 27,866 without spares          |                                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Header to verdict               | at most 11 cycles                  | 9                                  | 9                                  | bench,                             |
+|                                 |                                    |                                    |                                    | ``bench_max_latency_cycles``       |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Throughput                      | at least 600 M headers/s           | 600.2 M headers/s                  | 600.2 M headers/s                  | bench, ``throughput_mhps``         |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Clock insertion                 | at most 350 ps at every flop and   | 341.4 ps (clk, spare flops         | 333.8 ps (clk, spare flops         | clock report                       |
+|                                 | SRAM clock pin                     | counted), 329.1 ps (hclk) at SS    | counted), 328.9 ps (hclk) at SS    |                                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Skew                            | at most 80 ps across flops and     | 58.7 ps (clk, spare flops          | 49.1 ps (clk, spare flops          | clock report (SRAM pins are        |
+|                                 | SRAM clock pins                    | counted), 1.3 ps (hclk) at SS      | counted), 1.5 ps (hclk) at SS      | estimates)                         |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Edge arrivals                   | port and pass-through flops at 280 | 306.3 to 314.9 ps (clk), 308.5 to  | 300.4 to 308.1 ps (clk), 308.3 to  | clock report                       |
+|                                 | to 320 ps                          | 309.9 ps (hclk) at SS              | 309.8 ps (hclk) at SS; spare       |                                    |
+|                                 |                                    |                                    | flops, in no edge group, at 301.4  |                                    |
+|                                 |                                    |                                    | to 306.9 ps                        |                                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Hold buffers                    | under 10% of cell area; grade      | 3,482 buffers, 5.74% of cell area  | 3,116 buffers, 5.20% of cell area, | own checks, hold report            |
+|                                 | budget 8%                          |                                    | 5.25% without spares               |                                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Static IR drop                  | at most 3% per rail, SRAMs at 3.4  | 1.53% (VDD), 2.55% (VSS), M9 at    | 0.93% (VDD), 1.44% (VSS), M9 at    | sign-off ir (SRAM power is an      |
+|                                 | and 2.3 mW                         | 3.0 um per net                     | 2.0 um per net                     | estimate)                          |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Power at TT                     | figure only                        | 132.2 mW                           | 131.5 mW, 111.2 mW of it SRAM      | sign-off power, workload run       |
+|                                 |                                    |                                    | (estimate)                         |                                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Size                            | 60,000 cells (limits)              | 28,271 placed and 630 spare cells  | 27,866 placed and 525 spare cells  | sign-off size, own checks          |
+|                                 |                                    | (61.2 um2) apart, 21,495           | apart (the 455 without ties take   |                                    |
+|                                 |                                    | synthesized                        | 48.0 um2), 21,524 synthesized      |                                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Spare clusters                  | every cell of the band within 20   | 42 clusters of 15 cells on 7 by 6  | 35 clusters of 15 cells on 7 by 5  | spare check                        |
+|                                 | um of one; each spare within 1 um  | tiles of 18.1 by 17.8 um; worst    | tiles of 17.16 by 19.27 um; worst  |                                    |
+|                                 | of its place                       | cell 12.6 um from its cluster      | cell 15.58 um from its cluster;    |                                    |
+|                                 |                                    |                                    | every spare at 0.000 um from its   |                                    |
+|                                 |                                    |                                    | place                              |                                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+------------------------------------+
+
+Open in Release 3.0:
+
+- The release run has not been made, so neither the byte-for-byte rebuild of Releases 1.0 to 2.2 beside the compact layout nor ``signoff run --release`` on it is shown yet.
+- The timing views state the hold of a rising ``hsel`` 13.5, 10.3 and 8.4 ps stricter than the routed timing at SS, TT and FF, the three read-back misses. The error is on the safe side, as in the earlier releases.
+- The global route leaves three gcell edges over the adjusted capacity by one track each, all with free tracks, two over the east macro of the backend pair and one above its channel. The detailed route is clean.
+- Hold at FF has 6.4 ps of slack, and every figure at the SRAM pins rests on the macros' typical-only view, so it is an estimate. The power and IR drop rest on the specification's full-rate SRAM power.
+- The spare table of the integration notes gives the clusters of Releases 2.1 and 2.2. No table of the 35 compact clusters has been generated.
+
+The chip takes a new abstract, new pin coordinates and new M9 strap pins, 60
+per net at 2.0 um, with the names, edges, layers and order of Release 2.1
+(Gannett-CFT integration notes, Compact derivative).
 
 Release 2.2
 -----------
@@ -353,24 +479,27 @@ and scan on the south edge. The ECO of Release 1.1 adds two cells and changes
 nothing that it shows, and the 1.2 GHz grade keeps the same outline, pins and
 macros.
 
-+---------------------------------------+------------------------------------+----------------------------+
-| Picture                               | What it shows                      | Target                     |
-+=======================================+====================================+============================+
-| runs/layout_routed.png                | Signal wiring of Release 1.0       | ``make picture-routed``    |
-+---------------------------------------+------------------------------------+----------------------------+
-| runs/layout_cft_1200_routed.png       | Signal wiring of the grade         | ``make grade-picture``     |
-+---------------------------------------+------------------------------------+----------------------------+
-| runs/layout_cft_1200_spare_routed.png | Signal wiring of the spare layout  | ``make spare-picture``     |
-|                                       | (run ``spare-1``)                  |                            |
-+---------------------------------------+------------------------------------+----------------------------+
-| runs/spare_clusters.png               | The 42 spare clusters over the     | ``make spare-map``         |
-|                                       | logic band, with the 20 um circle  |                            |
-|                                       | that each covers (run ``spare-1``) |                            |
-+---------------------------------------+------------------------------------+----------------------------+
-| runs/metal_eco_nets.png               | The seven nets that the metal-only | ``make metal-eco-picture`` |
-|                                       | fix of Release 2.2 routed again,   |                            |
-|                                       | over the placed cells              |                            |
-+---------------------------------------+------------------------------------+----------------------------+
++-----------------------------------------+------------------------------------+----------------------------+
+| Picture                                 | What it shows                      | Target                     |
++=========================================+====================================+============================+
+| runs/layout_routed.png                  | Signal wiring of Release 1.0       | ``make picture-routed``    |
++-----------------------------------------+------------------------------------+----------------------------+
+| runs/layout_cft_1200_routed.png         | Signal wiring of the grade         | ``make grade-picture``     |
++-----------------------------------------+------------------------------------+----------------------------+
+| runs/layout_cft_1200_spare_routed.png   | Signal wiring of the spare layout  | ``make spare-picture``     |
+|                                         | (run ``spare-1``)                  |                            |
++-----------------------------------------+------------------------------------+----------------------------+
+| runs/spare_clusters.png                 | The 42 spare clusters over the     | ``make spare-map``         |
+|                                         | logic band, with the 20 um circle  |                            |
+|                                         | that each covers (run ``spare-1``) |                            |
++-----------------------------------------+------------------------------------+----------------------------+
+| runs/metal_eco_nets.png                 | The seven nets that the metal-only | ``make metal-eco-picture`` |
+|                                         | fix of Release 2.2 routed again,   |                            |
+|                                         | over the placed cells              |                            |
++-----------------------------------------+------------------------------------+----------------------------+
+| runs/layout_cft_1200_compact_routed.png | Signal wiring of the compact       | ``make compact-picture``   |
+|                                         | layout (run ``compact-4``)         |                            |
++-----------------------------------------+------------------------------------+----------------------------+
 
 Status
 ------
@@ -452,7 +581,8 @@ simulation). It then does the same for each later release in turn:
 - the Release 1.1 ECO, ``signoff run signoff/cft_eco1.toml`` and the same checks on its layout;
 - the grade, ``signoff run signoff/cft_1200.toml`` and the same checks with the equivalence of its routed netlist;
 - the spare layout, ``signoff run signoff/cft_1200_spare.toml``, the same checks with the spare check, and ``test=collide`` at seeds 1 to 60;
-- the metal-only ECO, ``signoff run signoff/cft_1200_eco1.toml`` and the same checks with the spare check on its list of used spares.
+- the metal-only ECO, ``signoff run signoff/cft_1200_eco1.toml`` and the same checks with the spare check on its list of used spares;
+- the compact derivative, ``signoff run signoff/cft_1200_compact.toml`` and the same checks with the equivalence of its routed netlist, the floorplan check, the pin sequence check and the spare check.
 
 +------------------------------------+---------------------------------------+
 | Command                            | What it does                          |
