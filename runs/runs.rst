@@ -54,8 +54,9 @@ compact-0     global route      +13.3     0         +6.2       42        n/a  - 
 compact-1     final DEF         +13.5     0         +5.2       1         0    -         -       d48785f  Compact floorplan
 compact-2     final DEF         +39.8     0         +6.8       -         -    -         -       d48785f  Compact power grid
 compact-trim  final DEF         +17.4     0         +4.7       -         -    -         -       d48785f  Compact power grid
-compact-3     final DEF         +22.9     0         +5.8       1         0    -         -       3ad0988  Compact power grid
+compact-3     final DEF         +22.9     0         +5.8       -         0    -         -       3ad0988  Compact power grid
 compact-4     SIGNOFF FAIL      +22.0     0         +6.4       3         0    4,602     28,321  55e5bbb  Compact closure
+compact-5     SIGNOFF PASS      +22.0     0         +6.4       3         0    4,602     28,321  d79f774  Compact closure
 ============  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -153,12 +154,15 @@ root, and ``compact-3`` is ``compact-2`` with the M9 straps at 2.0 um per net. `
 is the commit named, with the drift given apart for the earliest and latest
 edge flop and for insertion, and the BUFx4f trim. From ``compact-1`` on, WNS and
 Hold are the flow's final setup at SS and hold at FF on extracted parasitics.
-The overflow and DRC count of ``compact-2`` and ``compact-trim`` and the cell
-report of every run before ``compact-4`` were not kept. ``compact-4`` was
+The overflow of ``compact-2``, ``compact-trim`` and ``compact-3``, the DRC
+count of the first two and the cell report of every run before ``compact-4``
+were not kept. ``compact-4`` was
 then judged by ``signoff run signoff/cft_1200_compact.toml`` without
 ``--record`` and passed every check but its record, since the configuration
 had no row in runs/signoff.csv (run record Compact derivative: closure). Its
 WNS, Hold and area are sign-off's figures (WNS and Hold equal the flow's), and its
 overflow is the count of edges that the route stage's log gives after the
-repair of the global route. No sign-off of a compact layout is recorded in
-runs/signoff.csv yet.
+repair of the global route. ``compact-5`` is the same layout judged again with
+``--record`` after the own checks took the compact utilization target (commit
+d79f774). It gave SIGNOFF PASS with 29 checks passed and wrote the compact
+rows of runs/signoff.csv.
