@@ -334,8 +334,9 @@ The chip's own drop adds to the block's.
 
 The 35 spare clusters stand on 7 by 5 tiles of 17.16 by 19.27 um, and every
 logic cell of the band has one within 15.58 um. The rules of Metal-only fixes
-above hold, but the spare table there gives the places of Releases 2.1 and
-2.2, not these. No spare table of the compact layout has been generated yet.
+above hold. The clusters of the compact layout, none of them in use, are:
+
+.. include:: spare_table_compact.rst
 
 ``make compact-read-back`` read the views back against the routed design, and
 174 of its 177 items match. The other three are the hold of a rising ``hsel``

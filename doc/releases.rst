@@ -151,7 +151,6 @@ Open in Release 3.0:
 - The timing views state the hold of a rising ``hsel`` 13.5, 10.3 and 8.4 ps stricter than the routed timing at SS, TT and FF, the three read-back misses. The error is on the safe side, as in the earlier releases.
 - The global route leaves three gcell edges over the adjusted capacity by one track each, all with free tracks, two over the east macro of the backend pair and one above its channel. The detailed route is clean.
 - Hold at FF has 6.4 ps of slack, and every figure at the SRAM pins rests on the macros' typical-only view, so it is an estimate. The power and IR drop rest on the specification's full-rate SRAM power.
-- The spare table of the integration notes gives the clusters of Releases 2.1 and 2.2. No table of the 35 compact clusters has been generated.
 
 The chip takes a new abstract, new pin coordinates and new M9 strap pins, 60
 per net at 2.0 um, with the names, edges, layers and order of Release 2.1
