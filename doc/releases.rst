@@ -2,30 +2,34 @@ Gannett-CFT releases
 ====================
 
 Gannett-CFT (``cft``) is one flat ASAP7 block with 18 SRAM macros. It has been
-released five times, and every release still rebuilds from this checkout. Each
+released six times, and every release still rebuilds from this checkout. Each
 release run is ``make signoff`` followed by ``signoff run --release`` in a fresh
 clone of the commit named, with an empty build folder, and later commits change
 only records and documents.
 
-+---------+--------------------+------------------------------------+---------------+---------+
-| Release | Configuration      | Content                            | Release run   | Commit  |
-+=========+====================+====================================+===============+=========+
-| 1.0     | ``cft``            | The design at 1.06 GHz (943 ps)    | ``release-1`` | 0055026 |
-+---------+--------------------+------------------------------------+---------------+---------+
-| 1.1     | ``cft_eco1``       | ECO on the routed Release 1.0      | ``release-2`` | 2113a59 |
-|         |                    | database: NO_BACKEND verdicts      |               |         |
-|         |                    | carry bits 32:0                    |               |         |
-+---------+--------------------+------------------------------------+---------------+---------+
-| 2.0     | ``cft_1200``       | 1.2 GHz grade (833 ps) in the      | ``release-3`` | c3efcf1 |
-|         |                    | Release 1.0 slot                   |               |         |
-+---------+--------------------+------------------------------------+---------------+---------+
-| 2.1     | ``cft_1200_spare`` | The grade with 42 spare clusters,  | ``release-4`` | 8c2ad31 |
-|         |                    | the layout that the chip takes     |               |         |
-+---------+--------------------+------------------------------------+---------------+---------+
-| 2.2     | ``cft_1200_eco1``  | Metal-only ECO on the Release 2.1  | ``release-5`` | 572de0f |
-|         |                    | layout: hashed NO_BACKEND verdicts |               |         |
-|         |                    | carry their set in bits 44:36      |               |         |
-+---------+--------------------+------------------------------------+---------------+---------+
++---------+------------------------+------------------------------------+---------------+---------+
+| Release | Configuration          | Content                            | Release run   | Commit  |
++=========+========================+====================================+===============+=========+
+| 1.0     | ``cft``                | The design at 1.06 GHz (943 ps)    | ``release-1`` | 0055026 |
++---------+------------------------+------------------------------------+---------------+---------+
+| 1.1     | ``cft_eco1``           | ECO on the routed Release 1.0      | ``release-2`` | 2113a59 |
+|         |                        | database: NO_BACKEND verdicts      |               |         |
+|         |                        | carry bits 32:0                    |               |         |
++---------+------------------------+------------------------------------+---------------+---------+
+| 2.0     | ``cft_1200``           | 1.2 GHz grade (833 ps) in the      | ``release-3`` | c3efcf1 |
+|         |                        | Release 1.0 slot                   |               |         |
++---------+------------------------+------------------------------------+---------------+---------+
+| 2.1     | ``cft_1200_spare``     | The grade with 42 spare clusters,  | ``release-4`` | 8c2ad31 |
+|         |                        | the layout that the chip takes     |               |         |
++---------+------------------------+------------------------------------+---------------+---------+
+| 2.2     | ``cft_1200_eco1``      | Metal-only ECO on the Release 2.1  | ``release-5`` | 572de0f |
+|         |                        | layout: hashed NO_BACKEND verdicts |               |         |
+|         |                        | carry their set in bits 44:36      |               |         |
++---------+------------------------+------------------------------------+---------------+---------+
+| 3.0     | ``cft_1200_compact``   | Release 2.2 with spare clusters in | ``release-6`` | ad97f0b |
+|         |                        | the next chip's slot, 10.2%        |               |         |
+|         |                        | smaller                            |               |         |
++---------+------------------------+------------------------------------+---------------+---------+
 
 The RTL of Release 1.0 is frozen at commit d10819a, the last change to rtl/.
 Release 1.1 changes it only through eco/rtl.patch, Releases 2.0 and 2.1 not at
@@ -48,12 +52,16 @@ of the grade.
 - It builds under build/cft_1200_compact/ through the flow's own stages, with the ``compact-*`` make targets and the settings in compact/: the slot, the pair channels of 4.944 um, the backend pair between the channel mouths, each edge's pin sequence of Release 2.1 (compact/pin_sequence.txt), the M9 straps at 2.0 um per net and the tree aim. Where a stage held a rule of the Release 1.0 floorplan, it gained a setting whose default keeps that rule.
 - The tree step takes its drift apart for the earliest edge flop, the latest edge flop and insertion, since routing widens their spread in the compact layout (run record Compact derivative: closure).
 
-The release run of Release 3.0 has not been made yet. The release run and its
-commit are given in the README. The figures below come from run
+The release run of Release 3.0 is ``release-6`` at commit ad97f0b. From a
+fresh clone with an empty build folder, ``make signoff`` gave SIGNOFF PASS on
+all six configurations with every own script passing, Releases 1.0 to 2.2
+rebuilt byte for byte (SPEF and GDS apart from their date fields), the compact
+views equalled those of ``compact-4``, and ``signoff run --release`` then
+passed on all six (runs/signoff.rst, release-6). The figures below come from run
 ``compact-4``, the whole flow from synthesis to GDS and views at commit
 55e5bbb, and from the own scripts on its layout:
 
-- ``signoff run signoff/cft_1200_compact.toml`` without ``--record`` passed 29 checks and failed only its record, because runs/signoff.csv has no row for the configuration yet.
+- ``signoff run signoff/cft_1200_compact.toml`` without ``--record`` passed 29 checks and failed only its record, because runs/signoff.csv had no row for the configuration yet. Run ``compact-5`` judged the same layout with ``--record`` at commit d79f774, gave SIGNOFF PASS with 29 checks passed and wrote the compact rows of runs/signoff.csv.
 - Every own script passed on the layout: the clock report at SS, TT and FF in function mode and FF in shift mode, own checks, the hold-buffer report, scan shift through all 16 chains, the four-state reset simulation, equivalence of the routed netlist to the Release 2.2 RTL, the floorplan check with the derivative's targets, the pin sequence check and the spare check.
 - ``make compact-read-back`` matched 174 of 177 items (below).
 
@@ -147,7 +155,6 @@ Targets against results, beside those of Release 2.1:
 
 Open in Release 3.0:
 
-- The release run has not been made, so neither the byte-for-byte rebuild of Releases 1.0 to 2.2 beside the compact layout nor ``signoff run --release`` on it is shown yet.
 - The timing views state the hold of a rising ``hsel`` 13.5, 10.3 and 8.4 ps stricter than the routed timing at SS, TT and FF, the three read-back misses. The error is on the safe side, as in the earlier releases.
 - The global route leaves three gcell edges over the adjusted capacity by one track each, all with free tracks, two over the east macro of the backend pair and one above its channel. The detailed route is clean.
 - Hold at FF has 6.4 ps of slack, and every figure at the SRAM pins rests on the macros' typical-only view, so it is an estimate. The power and IR drop rest on the specification's full-rate SRAM power.

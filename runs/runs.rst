@@ -57,6 +57,7 @@ compact-trim  final DEF         +17.4     0         +4.7       -         -    - 
 compact-3     final DEF         +22.9     0         +5.8       -         0    -         -       3ad0988  Compact power grid
 compact-4     SIGNOFF FAIL      +22.0     0         +6.4       3         0    4,602     28,321  55e5bbb  Compact closure
 compact-5     SIGNOFF PASS      +22.0     0         +6.4       3         0    4,602     28,321  d79f774  Compact closure
+release-6     SIGNOFF PASS      +22.0     0         +6.4       3         0    4,602     28,321  ad97f0b  Sign-off
 ============  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -132,6 +133,12 @@ area equal those of ``spare-1``, since no cell changed. Its first whole
 sign-off failed only on its record, and ``signoff run --record`` with the
 bench of commit 5cd83c6 then wrote its rows of runs/signoff.csv with SIGNOFF
 PASS.
+
+``release-6`` is the release run of Release 3.0: ``make signoff`` and then
+``signoff run --release`` on all six configurations in a fresh clone of commit
+ad97f0b with an empty build folder. Its row gives the compact layout, which
+equals ``compact-4`` and ``compact-5`` byte for byte. Releases 1.0 to 2.2 in
+that run equal ``release-5``.
 
 ``release-5`` is the release run of Release 2.2: ``make signoff`` and then
 ``signoff run --release`` on all five configurations in a fresh clone of commit

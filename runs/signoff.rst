@@ -276,3 +276,66 @@ the SRAM pins rest on the macros' typical-only view, so they are estimates.
 and ECO layouts of run ``metal-1`` (170 of 177 items each, the seven others
 on ``hsel``), not in this run.
 
+
+compact-5
+---------
+
+The layout of ``compact-4`` (the compact derivative at commit 55e5bbb, with
+the own checks' utilization target of commit d79f774) was judged with
+``signoff run signoff/cft_1200_compact.toml --record``. It gave SIGNOFF PASS
+with 29 checks passed and wrote the compact rows of runs/signoff.csv. The
+first run on that layout, without ``--record``, had passed every check but
+the record. Its figures: setup +22.0 ps at SS, hold +6.4 ps at FF, IR drop
+0.93% on ``VDD`` and 1.44% on ``VSS``, power 131.5 mW at TT, 28,391 placed
+cells and a die of 22,446.2 um2. The frozen check found 0 changes in ports and
+in pin order against the Release 2.1 final DEF (run record Compact derivative:
+closure).
+
+release-6
+---------
+
+The release run of Release 3.0 took a fresh clone of commit ad97f0b with an
+empty build folder through ``make signoff`` (85 minutes), which rebuilt and
+signed off Releases 1.0 to 2.2 and then built and signed off the compact
+derivative, with every own script on the six layouts, the spare check on the
+spare, ECO and compact layouts and ``test=collide`` at seeds 1 to 60, and then
+through ``signoff run --release`` on the six configurations (676 to 711 s
+each, 9,239 s for the whole run)::
+
+    make signoff, cft:               SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff, cft_eco1:          SIGNOFF PASS cft_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200:          SIGNOFF PASS cft_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_spare:    SIGNOFF PASS cft_1200_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_eco1:     SIGNOFF PASS cft_1200_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_compact:  SIGNOFF PASS cft_1200_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft:                  SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    --release, cft_eco1:             SIGNOFF PASS cft_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft_1200:             SIGNOFF PASS cft_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft_1200_spare:       SIGNOFF PASS cft_1200_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft_1200_eco1:        SIGNOFF PASS cft_1200_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    --release, cft_1200_compact:     SIGNOFF PASS cft_1200_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    CLOCK PASS SS func, TT func, FF func, FF shift (all six layouts)
+    SCAN 0 of 16 chains failed (all six layouts; the spare flops listed as unscanned with their reason)
+    XPROP 799 core and 377 fabric samples, 0 unknown (all six RTLs)
+    SPARE PASS (spare layout; ECO layout with spare_20_aoi22 and spare_20_inv_0 listed and in use; compact layout, 35 clusters, worst cell 15.58 um)
+    CHECK floorplan: 0 failed, CHECK placed: 0 failed (Releases 1.0, 2.0, 2.1 and 3.0, the compact one with its own targets and pin sequence)
+    test=collide at 833 ps passed at seeds 1 to 60
+    test=collide at 943 ps passed at seeds 1 to 60
+    Equivalence of the routed netlists of the ECO, the grade, the spare layout, the metal-only ECO and the compact layout to their RTL: equivalent
+
+The DEF, netlist, LEF, SDC and Liberty views of Releases 1.0 to 2.2 equal
+those of ``release-5`` byte for byte, and their SPEF and GDS differ only in
+date fields (the SPEF ``*DATE`` line, and in the GDS the library and structure
+dates, with every other record equal). The compact layout's DEF, netlist, LEF,
+SDC and Liberty views equal those of ``compact-4``, and the committed pin
+sequence equals the one that the Release 2.1 final DEF gives. The record check
+passed on the six configurations against runs/signoff.csv. This is the run of
+Release 3.0.
+
+Not checked by these runs: the ``faults`` check has no planted fault of the
+project's own, and ``rebuilt`` has no committed view to compare. The hold
+margins at FF (+6.9 ps in the spare layout and its ECO, +6.4 ps in the compact
+layout) and every figure at the SRAM pins rest on the macros' typical-only
+view, so they are estimates. ``make read-back`` is not part of ``make
+signoff``. It was run on the compact layout of ``compact-4`` (174 of 177
+items, the three others the hold of a rising ``hsel``), not in this run.

@@ -1,6 +1,6 @@
 # Gannett-CFT
 
-Gannett-CFT is the connection-ID flow tracker of one 400GbE port of a QUIC-aware load balancer. It takes one 512-bit header slice every two core cycles, parses it down to the QUIC destination connection ID, recovers the server ID with a keyed four-round Feistel, looks the flow up in a 2,048-entry session table and a 2,048-entry tuple index, and sends a 96-bit verdict nine cycles later. A 32-bit AHB-Lite slave on the fabric clock carries the keys, the backend map and the counters, and a 576-bit payload bus passes straight through. It is one flat ASAP7 block, `cft`, with 18 SRAM macros. Releases 1.0 and 1.1 run at 1.06 GHz, and Release 2.0 is a 1.2 GHz grade in the same slot. The chip takes Release 2.1, which is that grade with spare cells for a metal-only fix, and Release 2.2 makes a first metal-only fix on those spares.
+Gannett-CFT is the connection-ID flow tracker of one 400GbE port of a QUIC-aware load balancer. It takes one 512-bit header slice every two core cycles, parses it down to the QUIC destination connection ID, recovers the server ID with a keyed four-round Feistel, looks the flow up in a 2,048-entry session table and a 2,048-entry tuple index, and sends a 96-bit verdict nine cycles later. A 32-bit AHB-Lite slave on the fabric clock carries the keys, the backend map and the counters, and a 576-bit payload bus passes straight through. It is one flat ASAP7 block, `cft`, with 18 SRAM macros. Releases 1.0 and 1.1 run at 1.06 GHz and Release 2.0 at 1.2 GHz in the same slot. The chip takes Release 2.1, that grade with spare cells, and Release 2.2 is a metal-only fix on them. Release 3.0 puts Release 2.2 into the next chip's slot, 10% smaller.
 
 <img src="runs/layout_cft_1200_spare_routed.png" width="300" alt="Routed layout of cft_1200_spare: SRAM rows north and south, logic band, pins on the west and east edges">
 
@@ -8,58 +8,57 @@ The picture is the routed layout of run `spare-1` (Release 2.1), which Release 2
 
 ## Targets and results
 
-The Release 2.1/2.2 figures come from the release run `release-4` (commit 8c2ad31). The release run of Release 2.2, `release-5` (commit 572de0f), gives the same worst slack, and only setup at TT moves (+166.6 ps against +165.9 ps). Figures that rest on the typical-only SRAM views are estimates. Release 3.0 (`cft_1200_compact`) will put the function of Release 2.2 into the slot of the next chip, which is 10% smaller. It is not built yet.
+The Release 2.1/2.2 figures come from the release run `release-4` (commit 8c2ad31). The release run of Release 2.2, `release-5` (commit 572de0f), gives the same worst slack, and only setup at TT moves (+166.6 ps against +165.9 ps). Release 3.0 (`cft_1200_compact`) figures come from the recorded sign-off `compact-5` (commit d79f774), whose layout the release run `release-6` (commit ad97f0b) rebuilt byte for byte. Figures that rest on the typical-only SRAM views are estimates.
 
 | Item | Target | Release 2.1/2.2 (Release 1.0 slot) | Release 3.0 (compact slot) | Measured by |
 |---|---|---|---|---|
-| Core clock | 833 ps | 833 ps | not built yet | sign-off sdc |
-| Outline | the die of the slot that the chip fixes (Release 1.0 slot: 24,990 to 25,000 um2) | 128.952 x 193.860 um, 24,999 um2, LEF of Release 1.0 | not built yet | sign-off goals and frozen |
-| Setup, every mode and corner | no negative slack | +54.3 ps (func, SS) | not built yet | sign-off slack |
-| Hold, every mode and corner | no negative slack | +6.9 ps (FF) | not built yet | sign-off slack |
-| Vt mix | SLVT at most 32% of cells | 4.7% of 28,817 cells | not built yet | own checks |
-| Header to verdict | at most 11 cycles | 9 | not built yet | bench (`bench_max_latency_cycles`) |
-| Throughput | at least 600 M headers/s | 600.2 M headers/s | not built yet | bench (`throughput_mhps`) |
-| Clock insertion | at most 350 ps | 341.4 ps (clk), 329.1 ps (hclk) at SS | not built yet | clock report |
-| Skew | at most 80 ps | 58.7 ps (clk), 1.3 ps (hclk) at SS | not built yet | clock report |
-| Edge arrivals | 280 to 320 ps | 306.3 to 314.9 ps (clk), 308.5 to 309.9 ps (hclk) at SS | not built yet | clock report |
-| Hold buffers | under 10% of cell area (grade budget 8%) | 3,482 buffers, 5.74% of cell area | not built yet | own checks, hold report |
-| Static IR drop | at most 3% per rail | 1.53% (VDD), 2.55% (VSS) | not built yet | sign-off ir |
-| Power at TT | figure only | 132.2 mW | not built yet | sign-off power |
-| Size | 60,000 cells | 28,271 placed and 630 spare cells apart, 21,495 synthesized | not built yet | sign-off size |
-| Spare clusters | every band cell within 20 um of one | 42 clusters of 15 cells, worst cell 12.6 um | not built yet | spare check |
+| Core clock | 833 ps | 833 ps | 833 ps | sign-off sdc |
+| Outline | the die of the slot that the chip fixes (Release 1.0 slot: 24,990 to 25,000 um2) | 128.952 x 193.860 um, 24,999 um2, LEF of Release 1.0 | 122.256 x 183.600 um, 22,446 um2, the next chip's slot, 57.8% utilization at the floorplan | sign-off goals and frozen |
+| Setup, every mode and corner | no negative slack | +54.3 ps (func, SS) | +22.0 ps (func, SS) | sign-off slack |
+| Hold, every mode and corner | no negative slack | +6.9 ps (FF) | +6.4 ps (FF) | sign-off slack |
+| Vt mix | SLVT at most 32% of cells | 4.7% of 28,817 cells | 3.3% of 28,321 cells | own checks |
+| Header to verdict | at most 11 cycles | 9 | 9 | bench (`bench_max_latency_cycles`) |
+| Throughput | at least 600 M headers/s | 600.2 M headers/s | 600.2 M headers/s | bench (`throughput_mhps`) |
+| Clock insertion | at most 350 ps | 341.4 ps (clk), 329.1 ps (hclk) at SS | 333.8 ps (clk), 328.9 ps (hclk) at SS | clock report |
+| Skew | at most 80 ps | 58.7 ps (clk), 1.3 ps (hclk) at SS | 49.1 ps (clk), 1.5 ps (hclk) at SS | clock report |
+| Edge arrivals | 280 to 320 ps | 306.3 to 314.9 ps (clk), 308.5 to 309.9 ps (hclk) at SS | 300.4 to 308.1 ps (clk), 308.3 to 309.8 ps (hclk) at SS | clock report |
+| Hold buffers | under 10% of cell area (grade budget 8%) | 3,482 buffers, 5.74% of cell area | 3,116 buffers, 5.20% of cell area | own checks, hold report |
+| Static IR drop | at most 3% per rail | 1.53% (VDD), 2.55% (VSS) | 0.93% (VDD), 1.44% (VSS), M9 at 2.0 um per net | sign-off ir |
+| Power at TT | figure only | 132.2 mW | 131.5 mW | sign-off power |
+| Size | 60,000 cells | 28,271 placed and 630 spare cells apart, 21,495 synthesized | 27,866 placed and 455 spare cells apart, 21,524 synthesized | sign-off size |
+| Spare clusters | every band cell within 20 um of one | 42 clusters of 15 cells, worst cell 12.6 um | 35 clusters of 15 cells, worst cell 15.6 um | spare check |
+| Pin order | the chip's bus order on each edge | Release 1.0's | 0 changes against Release 2.1 | sign-off frozen, floorplan check |
+| Global route | no gcell edge over capacity | 1 edge over the adjusted capacity | 3 edges over the adjusted capacity by one track, free tracks left | route log |
 
 ## Status
 
-The design is signed off. In the release run of Release 2.2, `make signoff` gave SIGNOFF PASS on all five configurations and every own script passed, and Releases 1.0 to 2.1 rebuilt byte for byte. Closed:
+The design is signed off. In the release run of Release 3.0, `release-6` (commit ad97f0b), `make signoff` from a fresh clone gave SIGNOFF PASS on all six configurations and every own script passed, Releases 1.0 to 2.2 rebuilt byte for byte, and `signoff run --release` then passed on all six. Closed:
 
+- Release 3.0 (`cft_1200_compact`, `release-6`, commit ad97f0b) puts the function of Release 2.2 and 35 spare clusters into the 22,446 um2 slot of the next chip. Each edge keeps the pin order of Release 2.1 (the floorplan check and sign-off frozen find 0 changes), the backend macros stand as a pair in the band, and M9 runs at 2.0 um per net.
 - Release 2.2 (`cft_1200_eco1`, `release-5`, commit 572de0f) changes 0 cells and reroutes 7 nets, and a hashed NO_BACKEND verdict now carries its backend-map index in bits 44:36.
-- Release 2.1 (`cft_1200_spare`, `release-4`, commit 8c2ad31) holds 42 spare clusters, and its bench reaches `test=collide` at seeds 1 to 60.
+- Release 2.1 (`cft_1200_spare`, `release-4`, commit 8c2ad31) holds 42 spare clusters.
 - Release 2.0 (`cft_1200`, `release-3`, commit c3efcf1) closes 833 ps at +56.8 ps without an RTL change.
-- Release 1.1 (`cft_eco1`, `release-2`, commit 2113a59) is a scripted ECO on the routed database of Release 1.0 (`release-1`, commit 0055026), and its NO_BACKEND verdicts carry bits 32:0.
+- Release 1.1 (`cft_eco1`, `release-2`, commit 2113a59) is a scripted ECO on Release 1.0 (`release-1`, commit 0055026).
 - The RTL of Release 1.0 is frozen at commit d10819a, and later releases change it only through patches.
 
 Open items, each with its best figure and cause:
 
-- The timing views state `hsel` 2.4 to 4.9 ps stricter than the routed timing on the spare and ECO layouts (170 of 177 items match). The error is on the safe side, so `make read-back` stays out of `make signoff`.
-- One gcell edge beside `u_ram_b1` is over its adjusted capacity after global route, because payload outputs cross the backend macros. Every detailed route is clean.
+- The global route of Release 3.0 leaves 3 gcell edges over the adjusted capacity by one track each, with free tracks, two over the east backend macro and one above the pair's channel. Seven pair places and a full second global route left 1 to 55. The detailed route is clean. Releases 1.0 to 2.2 keep one such edge beside `u_ram_b1`.
+- The timing views state the hold of a rising `hsel` stricter than the routed timing: 2.4 to 4.9 ps on the spare and ECO layouts (170 of 177 items match), 8.4 to 13.5 ps on the compact layout (174 of 177). The error is on the safe side, so `make read-back` stays out of `make signoff`.
+- Hold at FF has 6.4 ps (Release 3.0) and 6.9 ps (Release 2.2) of slack, with SRAM clock leads that are estimates.
+- The padding of the `clk` tree moves in steps of about 22 ps. The compact edge flops sit at 300.4 to 308.1 ps, 11.9 ps inside the top of the window, and the spare layout's leave 5.1 ps.
 - Two mutants survive the bench (29 of 30 and 19 of 20 caught, within the bars).
-- In the locked bench of Releases 1.0 to 2.1 every valid server ID is 0, because the simulator breaks a loop inside a class method. The Release 2.2 bench mends it.
-- The locked bench of Releases 1.0 to 2.0 misses `test=collide` at some seeds. The Release 2.1 bench fixes it.
-- The edge flops of the spare layout leave 5.1 ps to the top of the window, not the predicted 12.2 ps.
+- The locked bench of Releases 1.0 to 2.1 draws every valid server ID as 0 (a simulator fault in loops inside class methods) and, up to Release 2.0, misses `test=collide` at some seeds. The benches of Releases 2.1 and 2.2 mend both.
 - Releases 1.1 to 2.1 leave bits 44:36 of a hashed NO_BACKEND verdict zero.
-- The frozen table of Release 2.2 names no layer, as a V1 landing counts as M1. The DEF comparison shows no M1 wire changed.
-- Hold at FF has 6.9 ps of slack, and the SRAM clock leads in it are estimates. Flat timing at the chip may read it a few ps worse.
-- The `clk` insertion at SS is 341.4 ps, 8.6 ps inside the limit.
-- The reset tick of `TICK` is 0.25 s at 943 ps and 0.221 s at 833 ps.
 - The functional limits of the specification stand (TRUNCATED past frame byte 75, false tag hits, the age sweep).
 
 ## Building and testing
 
 | Command | What it does |
 |---|---|
-| `make ci` (called by `.ci/run`) | Document check, function checks of every release, each flow through placement with its floorplan and equivalence checks and the early sign-off. Its 30 steps passed in 13.9 minutes from a fresh clone of commit 472052f. |
+| `make ci` (called by `.ci/run`) | Document check, function checks of every release, each flow through placement with its floorplan and equivalence checks and the early sign-off. Its 35 steps passed in 17.8 minutes from a fresh clone of commit ad97f0b. Routing, views and the whole sign-off run only in `make signoff` (about two hours). |
 | `make gds views` | Routed database, GDS, LEF, Liberty, netlist, SPEF and SDC under build/cft/ |
-| `make spare-views`, `make metal-eco-views` | The same for Release 2.1 and Release 2.2 |
+| `make spare-views`, `make metal-eco-views`, `make compact-views` | The same for Releases 2.1, 2.2 and 3.0 |
 | `make signoff` | Every release from a clean checkout to GDS, with `signoff run` and the own scripts on each |
 | `make docs-check` | Parses every .rst file at warning level |
 
@@ -67,4 +66,4 @@ The project needs the installed `signoff` command, which alone decides sign-off 
 
 ## Release history
 
-[doc/releases.rst](doc/releases.rst) holds every release with its frozen tables and figures, the full status, all make targets and the layout of the repository. The plan, interface, integration notes, verification and design review are in doc/, and the run records are in runs/.
+[doc/releases.rst](doc/releases.rst) holds every release with its tables and figures, the full status, all make targets and the repository layout. The other documents are in doc/ and the run records in runs/.
