@@ -8,7 +8,7 @@ The picture is the routed layout of run `spare-1` (Release 2.1), which Release 2
 
 ## Targets and results
 
-The Release 2.1/2.2 figures come from the release run `release-4` (commit 8c2ad31). The release run of Release 2.2, `release-5` (commit 572de0f), gives the same worst slack, and only setup at TT moves (+166.6 ps against +165.9 ps). Release 3.0 (`cft_1200_compact`) figures come from the recorded sign-off `compact-5` (commit d79f774), whose layout the release run `release-6` (commit ad97f0b) rebuilt byte for byte. Figures that rest on the typical-only SRAM views are estimates.
+The Release 2.1/2.2 figures come from the release run `release-4` (commit 8c2ad31). Release 2.2's run `release-5` (commit 572de0f) gives the same worst slack. Release 3.0 (`cft_1200_compact`) figures come from the recorded sign-off `compact-5` (commit d79f774), whose layout the release run `release-6` (commit ad97f0b) rebuilt byte for byte. SRAM-based figures are estimates.
 
 | Item | Target | Release 2.1/2.2 (Release 1.0 slot) | Release 3.0 (compact slot) | Measured by |
 |---|---|---|---|---|
@@ -60,7 +60,7 @@ Open items, each with its best figure and cause:
 | `make gds views` | Routed database, GDS, LEF, Liberty, netlist, SPEF and SDC under build/cft/ |
 | `make spare-views`, `make metal-eco-views`, `make compact-views` | The same for Releases 2.1, 2.2 and 3.0 |
 | `make signoff` | Every release from a clean checkout to GDS, with `signoff run` and the own scripts on each |
-| `make docs-check` | Parses every .rst file at warning level |
+| `make docs-check` | Parses every .rst file |
 
 The project needs the installed `signoff` command, which alone decides sign-off (only `SIGNOFF PASS` counts). Synthesis, layout, simulation and equivalence use the tools named in [tools/README.rst](tools/README.rst), with OpenROAD, Verilator, KLayout, docutils, ImageMagick (pictures only) and the ASAP7 platform of OpenROAD-flow-scripts.
 
