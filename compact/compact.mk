@@ -85,12 +85,9 @@ compact-check-floorplan-bad: compact-flow
 COMPACT_PAIR_STAGE ?= global_route
 
 compact-pair-report:
-	FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_BUILD=$(COMPACT_BUILD) FLOW_SDC=$(GRADE_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
-	PAIR_CLOCKS_BUILT=$(if $(filter dplace,$(COMPACT_PAIR_STAGE)),0,1) PAIR_DB=$(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).odb \
-	PAIR_REPORT=$(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.rpt \
-	    $(LAYPNR) -exit -no_splash -threads 4 -log $(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.log scripts/pair_paths.tcl \
-	    > /dev/null 2>&1 || { tail -5 $(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.log; exit 1; }
-	@cat $(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.rpt
+	$(call run-pair-paths,$(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).odb,$(COMPACT_BUILD)/$(COMPACT_PAIR_STAGE).pair.rpt,\
+	    FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_BUILD=$(COMPACT_BUILD) FLOW_SDC=$(GRADE_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
+	    PAIR_CLOCKS_BUILT=$(if $(filter dplace,$(COMPACT_PAIR_STAGE)),0,1))
 
 # PLACED IR ESTIMATE
 # The tree database with its M9 straps drawn again at the released pitch of

@@ -11,6 +11,8 @@ SPARE_RTL_FILES := $(addprefix $(SPARE_SRC)/,$(RTL_FILES))
 SPARE_KEPT_FLOORPLAN := $(SPARE_BUILD)/kept_floorplan.def
 SPARE_FINAL := $(SPARE_BUILD)/final
 
+include tools/checks.mk
+
 .PHONY: spare-source spare-flow spare-check-floorplan spare-equivalence spare-early spare-views spare-checks \
     spare-check spare-check-bad spare-table spare-picture spare-map spare-clean
 
@@ -77,14 +79,14 @@ SPARE_CHECK_DB ?=
 SPARE_CHECK_USED ?=
 SPARE_PLAN := $(SPARE_BUILD)/spares.plan
 SPARE_CHECK = SPARE_PLAN=$(SPARE_PLAN) openroad -exit -no_splash scripts/spare_check.tcl
-SPARE_CHECK_ON_DB = SPARE_PLAN=$(SPARE_PLAN) $(LAYPNR) -exit -no_splash -threads 1 scripts/spare_check.tcl
 SPARE_CHECK_LIST = $(if $(SPARE_CHECK_USED),SPARE_USED=$(SPARE_CHECK_USED))
 SPARE_CHECK_OUT = $(if $(SPARE_CHECK_DB),$(SPARE_CHECK_DB:.odb=.spare_db),$(SPARE_CHECK_DEF:.def=.spare))
 
 spare-check:
-	$(if $(SPARE_CHECK_DB),SPARE_DB=$(SPARE_CHECK_DB),SPARE_DEF=$(SPARE_CHECK_DEF)) $(SPARE_CHECK_LIST) \
-	    SPARE_REPORT=$(SPARE_CHECK_OUT).rpt $(if $(SPARE_CHECK_DB),$(SPARE_CHECK_ON_DB),$(SPARE_CHECK)) \
-	    > $(SPARE_CHECK_OUT).log 2>&1 || { cat $(SPARE_CHECK_OUT).rpt; exit 1; }
+	$(if $(SPARE_CHECK_DB),$(call run-spare-check-db,SPARE_DB=$(SPARE_CHECK_DB) $(SPARE_CHECK_LIST) \
+	    SPARE_REPORT=$(SPARE_CHECK_OUT).rpt,$(SPARE_CHECK_OUT).log),SPARE_DEF=$(SPARE_CHECK_DEF) $(SPARE_CHECK_LIST) \
+	    SPARE_REPORT=$(SPARE_CHECK_OUT).rpt $(SPARE_CHECK) > $(SPARE_CHECK_OUT).log 2>&1) \
+	    || { cat $(SPARE_CHECK_OUT).rpt; exit 1; }
 	@cat $(SPARE_CHECK_OUT).rpt
 
 # A spare cell moved 1.5 um and a cluster without its HB4 delay cell, both
@@ -112,11 +114,9 @@ SPARE_BAD_DB = $(or $(SPARE_CHECK_DB),$(SPARE_FINAL)/$(DESIGN).odb)
 spare-check-used-bad:
 	@mkdir -p $(SPARE_BAD_DIR)
 	@for bad in unlisted_use tie_touchable; do \
-	    SPARE_CASE_DB=$(SPARE_BAD_DB) SPARE_CASE_OUT=$(SPARE_BAD_DIR)/$$bad.odb \
-	        $(LAYPNR) -exit -no_splash -threads 1 -log $(SPARE_BAD_DIR)/$$bad.make.log \
-	        tests/cases/spare_$$bad.tcl > /dev/null 2>&1 || { tail -20 $(SPARE_BAD_DIR)/$$bad.make.log; exit 1; }; \
-	    if SPARE_DB=$(SPARE_BAD_DIR)/$$bad.odb $(SPARE_CHECK_LIST) SPARE_REPORT=$(SPARE_BAD_DIR)/$$bad.rpt \
-	        $(SPARE_CHECK_ON_DB) > $(SPARE_BAD_DIR)/$$bad.log 2>&1; then \
+	    $(call run-spare-case,tests/cases/spare_$$bad.tcl,$(SPARE_BAD_DB),$(SPARE_BAD_DIR)/$$bad.odb); \
+	    if $(call run-spare-check-db,SPARE_DB=$(SPARE_BAD_DIR)/$$bad.odb $(SPARE_CHECK_LIST) \
+	        SPARE_REPORT=$(SPARE_BAD_DIR)/$$bad.rpt,$(SPARE_BAD_DIR)/$$bad.log); then \
 	        echo "the spare check passed the $$bad database"; exit 1; fi; \
 	done
 	@grep -E "^FAIL +used +spare_00_xor2 .* is used but not listed" $(SPARE_BAD_DIR)/unlisted_use.rpt
