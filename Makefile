@@ -13,7 +13,7 @@ include tools/tools.mk
 
 EQUIVALENCE_LIBS = $(shell tclsh scripts/library_list.tcl SS)
 
-.PHONY: all ci synth floorplan pdn scan_swap place stitch spares dplace ci-flow equivalence early \
+.PHONY: all ci tool-names-check tool-names-check-bad synth floorplan pdn scan_swap place stitch spares dplace ci-flow equivalence early \
     check-floorplan check-floorplan-bad picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -22,6 +22,22 @@ all: ci-flow
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
+
+# TOOL NAMES
+# Only tools/ may name the team's tools or their make variables.
+tool-names-check:
+	python3 scripts/check_tool_names.py
+
+# A copy of the case for each tool must stop the check, once for each form of
+# its name.
+tool-names-check-bad:
+	@rm -rf build/tool_names_bad
+	@python3 scripts/check_tool_names.py --fill-case tests/cases/tool_command_outside.mk build/tool_names_bad
+	@if python3 scripts/check_tool_names.py build/tool_names_bad/*.mk > build/tool_names_bad/check.log; then \
+	    cat build/tool_names_bad/check.log; echo "the tool name check passed a tool named outside tools/"; exit 1; fi
+	@cat build/tool_names_bad/check.log
+	@test $$(grep -c "^FAIL .*:4: names the variable" build/tool_names_bad/check.log) -eq 4
+	@test $$(grep -c "^FAIL .*:9: names [a-z]*$$" build/tool_names_bad/check.log) -eq 8
 
 # PATCHED SOURCES
 # $(1) folder, $(2) patches in the order that they apply. The folder gets a copy

@@ -25,6 +25,8 @@ step() {
 # DOCUMENTS
 step docs make docs-check
 step docs-bad make docs-check-bad
+step tool-names make tool-names-check
+step tool-names-bad make tool-names-check-bad
 
 # FUNCTION
 step function signoff run signoff/cft.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
