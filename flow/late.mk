@@ -176,7 +176,8 @@ xprop-sim-bad:
 # Everything again from a clean build, then the sign-off command and the
 # project's own scripts, on the released layout, on its ECO, on the 1.2 GHz
 # grade, on the grade with spare cells, on its metal-only ECO and on the
-# compact derivative. Every step runs, and any failure fails the target.
+# compact derivative, then the floorplan pictures of the two layouts that the
+# chip may take. Every step runs, and any failure fails the target.
 signoff:
 	$(MAKE) clean grade-clean spare-clean compact-clean
 	$(MAKE) gds views
@@ -201,6 +202,7 @@ signoff:
 	$(MAKE) --no-print-directory compact-views || exit 1; \
 	signoff run signoff/$(COMPACT).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(MAKE) --no-print-directory floorplan-pictures || status=1; \
 	exit $$status
 
 # PICTURES OF THE ROUTED DESIGN
