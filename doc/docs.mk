@@ -25,3 +25,17 @@ floorplan-pictures: $(SPARE_FINAL)/$(DESIGN).def $(COMPACT_FINAL)/$(DESIGN).def 
 	$(FLOORPLAN_PICTURE) --def $(COMPACT_FINAL)/$(DESIGN).def --out $(COMPACT_FINAL)/floorplan.mvg \
 	    --title "Release 3.0 (cft_1200_compact), compact slot"
 	magick mvg:$(COMPACT_FINAL)/floorplan.mvg -strip -colors 64 PNG8:doc/floorplan_cft_1200_compact.png
+
+# POWER BREAKDOWN
+# Sign-off's power of the same two layouts by group, kind, unit and cell kind,
+# from the reports of their sign-off runs
+POWER_TABLES ?= runs/power_tables.rst
+
+.PHONY: power-breakdown
+power-breakdown: scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py \
+	    --run "Release 2.1 (cft_1200_spare)=build/signoff/$(SPARE)" --def $(SPARE_FINAL)/$(DESIGN).def \
+	    --config signoff/$(SPARE).toml \
+	    --run "Release 3.0 (cft_1200_compact)=build/signoff/$(COMPACT)" --def $(COMPACT_FINAL)/$(DESIGN).def \
+	    --config signoff/$(COMPACT).toml \
+	    $(foreach lef,$(shell tclsh scripts/layout_files.tcl lefs),--lef $(lef)) --out $(POWER_TABLES)

@@ -569,15 +569,17 @@ Build targets
 
 ``make ci`` is the test command, which ``.ci/run`` calls. It runs these steps:
 
-- the document check and its bad case;
+- the document check and the tool name check, each with its bad case;
 - the function checks (lock, design, bench, coverage, mutants) of Releases 1.0 to 2.2, and the bench of the grade on its two faulty RTL changes;
 - the Release 1.0 flow through placement with the floorplan checks, equivalence of the placed netlist and the early sign-off;
 - the same for the grade from the Release 1.0 floorplan, and for the spare layout with its bench on faulty RTL, the spare check and its bad layouts and databases;
-- the function checks of the metal-only ECO with its bench on the Release 2.1 RTL.
+- the function checks of the metal-only ECO with its bench on the Release 2.1 RTL;
+- the compact flow through placement with its floorplan check and its bad case, equivalence and the early sign-off.
 
-In a fresh clone of commit 472052f with an empty HOME, its 30 steps passed in
-13.9 minutes. At the release commit 572de0f they took 14.7 minutes, with the
-release run working beside them.
+In a fresh clone of commit 472052f with an empty HOME, its 30 steps of then
+passed in 13.9 minutes. At the release commit 572de0f they took 14.7 minutes,
+and at ad97f0b the 35 steps with the compact flow took 17.8 minutes, each time
+with the release run working beside them.
 
 ``make signoff`` builds everything from a clean checkout to GDS, runs
 ``signoff run signoff/cft.toml`` and the own checks of the project (clock
@@ -588,7 +590,8 @@ simulation). It then does the same for each later release in turn:
 - the grade, ``signoff run signoff/cft_1200.toml`` and the same checks with the equivalence of its routed netlist;
 - the spare layout, ``signoff run signoff/cft_1200_spare.toml``, the same checks with the spare check, and ``test=collide`` at seeds 1 to 60;
 - the metal-only ECO, ``signoff run signoff/cft_1200_eco1.toml`` and the same checks with the spare check on its list of used spares;
-- the compact derivative, ``signoff run signoff/cft_1200_compact.toml`` and the same checks with the equivalence of its routed netlist, the floorplan check, the pin sequence check and the spare check.
+- the compact derivative, ``signoff run signoff/cft_1200_compact.toml`` and the same checks with the equivalence of its routed netlist, the floorplan check, the pin sequence check and the spare check;
+- the floorplan pictures of Releases 2.1/2.2 and 3.0 (``make floorplan-pictures``).
 
 +------------------------------------+---------------------------------------+
 | Command                            | What it does                          |
@@ -659,7 +662,12 @@ simulation). It then does the same for each later release in turn:
 | ``make spare-check-bad``,          |                                       |
 | ``make spare-check-used-bad``,     |                                       |
 | ``make metal-eco-bench-bad``,      |                                       |
-| ``make docs-check-bad``            |                                       |
+| ``make docs-check-bad``,           |                                       |
+| ``make tool-names-check-bad``      |                                       |
++------------------------------------+---------------------------------------+
+| ``make tool-names-check``          | Fails on a tracked file outside       |
+|                                    | tools/ that names a team tool or its  |
+|                                    | make variable                         |
 +------------------------------------+---------------------------------------+
 | ``make picture-routed``,           | doc/layout.png and                    |
 | ``make grade-picture``,            | runs/layout_routed.png from the final |
@@ -668,6 +676,12 @@ simulation). It then does the same for each later release in turn:
 |                                    | that of the grade and                 |
 |                                    | runs/layout_cft_1200_spare_routed.png |
 |                                    | from that of the spare layout         |
++------------------------------------+---------------------------------------+
+| ``make floorplan-pictures``        | doc/floorplan_cft_1200_spare.png and  |
+|                                    | doc/floorplan_cft_1200_compact.png    |
+|                                    | from the final DEF of each (macros    |
+|                                    | named, cells as a light fill, port    |
+|                                    | groups on their edges)                |
 +------------------------------------+---------------------------------------+
 
 Layout of the repository

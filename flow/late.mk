@@ -176,8 +176,9 @@ xprop-sim-bad:
 # Everything again from a clean build, then the sign-off command and the
 # project's own scripts, on the released layout, on its ECO, on the 1.2 GHz
 # grade, on the grade with spare cells, on its metal-only ECO and on the
-# compact derivative, then the floorplan pictures of the two layouts that the
-# chip may take. Every step runs, and any failure fails the target.
+# compact derivative, then the floorplan pictures and the power breakdown of
+# the two layouts that the chip may take. Every step runs, and any failure
+# fails the target.
 signoff:
 	$(MAKE) clean grade-clean spare-clean compact-clean
 	$(MAKE) gds views
@@ -203,6 +204,7 @@ signoff:
 	signoff run signoff/$(COMPACT).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	$(MAKE) --no-print-directory floorplan-pictures || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	exit $$status
 
 # PICTURES OF THE ROUTED DESIGN
