@@ -103,6 +103,15 @@ below. For the chip:
 - ``cft_func.sdc`` is the grade's, with ``clk`` at 833 ps. The spares need no constraint: their inputs are tied and their outputs are open.
 - The Liberty views and the netlist are new, since the tree and the placement were built again with the spares. The netlist holds the 630 spare cells, each named ``spare_NN_ROLE``, with their tie nets ``spare_NN_one`` and ``spare_NN_zero``.
 
+The floorplan below, which Release 2.2 keeps, names each SRAM by the end of its
+instance path (``s00`` is ``u_session.u_ram_s00``, ``t21`` is
+``u_tuple.u_ram_t21``, ``b1`` is ``u_backend.u_ram_b1``) and marks the port
+groups of the pin table (Pins) on their edges. ``make floorplan-pictures``
+draws it and that of Release 3.0 from the final DEFs.
+
+.. image:: floorplan_cft_1200_spare.png
+   :alt: Floorplan of cft_1200_spare: tuple and session SRAMs in a north and a south row, the backend pair on the east edge of the logic band, header and payload pins on the west edge, payload outputs and verdict on the east edge
+
 The edge groups stand in the window of 280 to 320 ps at SS:
 
 ==============  =======  ==================  ==================  ==================
@@ -210,6 +219,12 @@ derivative: closure). For the chip:
 - The M9 supply straps keep their nets, layer and width, and change in pitch, number and coordinates (below).
 - ``cft_func.sdc`` and ``cft_shift.sdc`` time the block with the grade's constraints, ``clk`` at 833 ps, and every port budget is unchanged.
 - The netlist and the Liberty views are new, and the verdict function is that of Release 2.2.
+
+The floorplan keeps the two SRAM rows of Release 2.1 with narrower channels and
+stands the backend pair in the middle of the logic band:
+
+.. image:: floorplan_cft_1200_compact.png
+   :alt: Floorplan of cft_1200_compact: the same SRAM rows in the smaller slot, the backend pair b0 and b1 in the middle of the logic band, the port groups on the same edges as Release 2.1
 
 A top that took Release 2.1 or 2.2 needs the new outline, must connect to the
 new pin coordinates and must draw its grid again for the new straps. The bus
