@@ -31,6 +31,12 @@ only records and documents.
 |         |                        | smaller                            |               |         |
 +---------+------------------------+------------------------------------+---------------+---------+
 
+After Release 3.0, run ``release-7`` (commit 172d7d2) repeated ``make signoff``
+with the tool name check in CI, the floorplan pictures and the power breakdown
+(runs/power.rst) added. It gave SIGNOFF PASS on all six configurations in 91
+minutes, and every layout equalled that of ``release-6`` byte for byte (SPEF
+and GDS up to their date fields), so no release changed.
+
 The RTL of Release 1.0 is frozen at commit d10819a, the last change to rtl/.
 Release 1.1 changes it only through eco/rtl.patch, Releases 2.0 and 2.1 not at
 all, and Release 2.2 only through metal_eco/rtl.patch. Release 3.0 takes the
@@ -274,9 +280,13 @@ tie-low.
 - A spare check (scripts/spare_check.tcl) holds the clusters, their places, ties and clock, and the 20 um coverage on the final layout.
 - Release 2.1 also has a bench patch of its own (spare/bench.patch). ``test=ahb`` now reaches the access-time window right after a core access, and ``test=collide`` reaches its intended case at every seed from 1 to 60 at 833 and 943 ps (run record Release 2.1).
 
-The figures come from the release run of Release 2.1 (``release-4`` in the runs
-table), a fresh clone of commit 8c2ad31. There ``make signoff`` took 55 minutes
-to rebuild and sign off every release. The results were:
+The verdicts come from the release run of Release 2.1 (``release-4`` in the
+runs table), a fresh clone of commit 8c2ad31. There ``make signoff`` took 55
+minutes to rebuild and sign off every release. The slack, clock, IR drop and
+power figures of the spare layout below were first recorded by run
+``spare-1`` (its sign-off with ``--record`` at commit 8c2ad31), whose layout
+``release-4`` rebuilt byte for byte, and every later release run gave them
+again. The results were:
 
 - SIGNOFF PASS on ``cft`` (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults).
 - SIGNOFF PASS on ``cft_eco1``, ``cft_1200`` and ``cft_1200_spare`` (30 passed each; not applicable: antenna, rebuilt, levels, faults).

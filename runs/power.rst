@@ -7,21 +7,23 @@ the extracted parasitics, and gives one total. We split that total for the two
 layouts that chips take, the tape-out layout of Release 2.1
 (``cft_1200_spare``) and the compact layout of Release 3.0
 (``cft_1200_compact``). The figures are those of the sign-off of both
-configurations in the release run ``release-6`` (commit ad97f0b, a fresh clone
-whose build folder was kept). We read its reports, its instance power lists
-and the final DEFs of the two layouts. Nothing was rebuilt and the design did
-not change.
+configurations in run ``release-7`` (commit 172d7d2, ``make signoff`` in a
+fresh clone), whose layouts equal those of the release run ``release-6``
+(commit ad97f0b) byte for byte. We read its reports, its instance power lists
+and the final DEFs of the two layouts. The design did not change.
 
-scripts/power_breakdown.py wrote the tables in 5.7 s for both layouts. It was
-run in the clone of the release run, so the paths are relative to that clone::
+``make power-breakdown``, the last step of ``make signoff``, runs
+scripts/power_breakdown.py on those files::
 
     python3 scripts/power_breakdown.py \
         --run "Release 2.1 (cft_1200_spare)=build/signoff/cft_1200_spare" \
         --def build/cft_1200_spare/final/cft.def --config signoff/cft_1200_spare.toml \
         --run "Release 3.0 (cft_1200_compact)=build/signoff/cft_1200_compact" \
         --def build/cft_1200_compact/final/cft.def --config signoff/cft_1200_compact.toml \
-        $(tclsh scripts/layout_files.tcl lefs | xargs printf -- '--lef %s ') \
-        --out runs/power_tables.rst
+        --lef ... --out runs/power_tables.rst
+
+It took about 6 s for both layouts. On the reports of ``release-6`` it wrote
+the same tables.
 
 The power check of each report.json holds these items and notes (first
 Release 2.1, then Release 3.0)::

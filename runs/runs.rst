@@ -58,6 +58,7 @@ compact-3     final DEF         +22.9     0         +5.8       -         0    - 
 compact-4     SIGNOFF FAIL      +22.0     0         +6.4       3         0    4,602     28,321  55e5bbb  Compact closure
 compact-5     SIGNOFF PASS      +22.0     0         +6.4       3         0    4,602     28,321  d79f774  Compact closure
 release-6     SIGNOFF PASS      +22.0     0         +6.4       3         0    4,602     28,321  ad97f0b  Sign-off
+release-7     SIGNOFF PASS      +22.0     0         +6.4       3         0    4,602     28,321  172d7d2  Sign-off
 ============  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -133,6 +134,12 @@ area equal those of ``spare-1``, since no cell changed. Its first whole
 sign-off failed only on its record, and ``signoff run --record`` with the
 bench of commit 5cd83c6 then wrote its rows of runs/signoff.csv with SIGNOFF
 PASS.
+
+``release-7`` repeats ``make signoff`` in a fresh clone of commit 172d7d2 with
+an empty build folder, after the tool name check, the floorplan pictures and
+the power breakdown were added, with no change to the design or the flow. Its
+row gives the compact layout. Every layout of that run equals ``release-6``
+byte for byte.
 
 ``release-6`` is the release run of Release 3.0: ``make signoff`` and then
 ``signoff run --release`` on all six configurations in a fresh clone of commit

@@ -291,6 +291,49 @@ cells and a die of 22,446.2 um2. The frozen check found 0 changes in ports and
 in pin order against the Release 2.1 final DEF (run record Compact derivative:
 closure).
 
+release-7
+---------
+
+Run ``release-7`` took a fresh clone of commit 172d7d2 with an empty build
+folder through ``make signoff``, which now ends with the floorplan pictures
+and the power breakdown. It took 91 minutes (5,459 s, with CI running beside
+it for 18 minutes), against 85 minutes in ``release-6``. No ``signoff run
+--release`` followed, since the design did not change::
+
+    make signoff, cft:               SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff, cft_eco1:          SIGNOFF PASS cft_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200:          SIGNOFF PASS cft_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_spare:    SIGNOFF PASS cft_1200_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_eco1:     SIGNOFF PASS cft_1200_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_compact:  SIGNOFF PASS cft_1200_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    CLOCK PASS SS func, TT func, FF func, FF shift (24 reports, all six layouts)
+    SCAN 0 of 16 chains failed (all six layouts)
+    XPROP 799 core and 377 fabric samples, 0 unknown (all six RTLs)
+    SPARE PASS (spare, ECO and compact layouts)
+    CHECK floorplan: 0 failed, CHECK placed: 0 failed (five checks, the compact one with its pin sequence)
+    test=collide at 833 ps passed at seeds 1 to 60
+    test=collide at 943 ps passed at seeds 1 to 60
+    Equivalence of the five routed netlists to their RTL: equivalent
+    floorplan picture: 18 macros, 28901 cells, 1919 pins, band 43.104 to 150.744 um (cft_1200_spare)
+    floorplan picture: 18 macros, 28391 cells, 1919 pins, band 43.104 to 140.520 um (cft_1200_compact)
+    power breakdown: Release 2.1 (cft_1200_spare): 132.2 mW, instance list 82.0 mW, full-rate SRAM 50.2 mW, clock tree 379 cells
+    power breakdown: Release 3.0 (cft_1200_compact): 131.5 mW, instance list 81.3 mW, full-rate SRAM 50.2 mW, clock tree 316 cells
+    make signoff exit 0 after 5459 s
+
+The DEF, netlist, LEF, SDC and Liberty views of all six layouts (48 files)
+equal those of ``release-6`` byte for byte, and their SPEF and GDS differ only
+in date fields (the SPEF ``*DATE`` line, and in the GDS the library and
+structure dates, with every other record equal). The two floorplan pictures
+and runs/power_tables.rst that the run wrote equal the committed files, so the
+clone had no change after the run. The record check passed on the six
+configurations against runs/signoff.csv.
+
+Beside it, run ``ci-8`` ran ``.ci/run`` in another fresh clone of the same
+commit with an empty HOME: 37 steps passed, 0 failed, in 1,092 s (18.2
+minutes). The tool name check read 191 tracked files outside tools/ with 0
+findings, and its bad case, filled in for each of the four tools, gave 16
+findings.
+
 release-6
 ---------
 
