@@ -332,7 +332,9 @@ Beside it, run ``ci-8`` ran ``.ci/run`` in another fresh clone of the same
 commit with an empty HOME: 37 steps passed, 0 failed, in 1,092 s (18.2
 minutes). The tool name check read 191 tracked files outside tools/ with 0
 findings, and its bad case, filled in for each of the four tools, gave 16
-findings.
+findings. Run ``ci-9`` repeated CI alone on commit 75e57e6, which records
+``release-7`` and ``ci-8`` and changes only documents: 37 steps passed in 986 s
+(16.4 minutes).
 
 release-6
 ---------
