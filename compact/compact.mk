@@ -1,14 +1,15 @@
-# RELEASE 3.0: COMPACT DERIVATIVE
-# The function of Release 2.2 at 833 ps, with the spare cells of Release 2.1,
-# in the chip's smaller slot. Its sources are the released ones with every
-# patch of Releases 1.1 to 2.2 applied, and it runs the flow's own stages
-# under its own build folder with the settings in compact/: the slot, the
-# channels, the backend pair, the pin sequence of Release 2.1 and the tree aim.
+# RELEASE 3.1: COMPACT DERIVATIVE
+# The function of Release 2.2 with the age sweep of Release 3.1, at 833 ps, with
+# the spare cells of Release 2.1, in the chip's smaller slot. Its sources are the
+# released ones with every patch of Releases 1.1 to 2.2 and those in compact/
+# applied, and it runs the flow's own stages under its own build folder with the
+# settings in compact/: the slot, the channels, the backend pair, the pin
+# sequence of Release 2.1 and the tree aim.
 COMPACT := cft_1200_compact
 COMPACT_BUILD := build/$(COMPACT)
 COMPACT_SRC := $(COMPACT_BUILD)/src
 COMPACT_FINAL := $(COMPACT_BUILD)/final
-COMPACT_PATCHES := $(METAL_ECO_PATCHES)
+COMPACT_PATCHES := $(METAL_ECO_PATCHES) $(sort $(wildcard compact/*.patch))
 COMPACT_RTL_FILES := $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
 COMPACT_SETTINGS := compact/settings.tcl
 COMPACT_TARGETS := compact/floorplan_targets.tcl
@@ -32,6 +33,8 @@ $(COMPACT_SRC)/patched: $(COMPACT_PATCHES) $(RTL_FILES) $(BENCH_SOURCES)
 	touch $@
 
 compact-source: $(COMPACT_SRC)/patched
+
+include compact/bench.mk
 
 # PIN SEQUENCE
 # Each edge's signal pins in their order along it, from the final DEF of
