@@ -51,6 +51,22 @@ define patch-sources
 	done
 endef
 
+# BENCH ON OTHER SOURCES
+# $(1) folder, $(2) patches in the order that they apply, $(3) design description
+# whose sources lie under $(4), $(5) sign-off configuration, $(6) plusargs of the
+# one run, $(7) output folder. The run may fail, and the caller reads its log.
+define run-bench-case
+	$(call patch-sources,$(1)/src,$(2))
+	python3 -c 'import json; \
+	    text = open("$(3)").read().replace("$(4)/", "$(1)/src/"); \
+	    design = json.loads(text); \
+	    design["bench"]["plusargs"] = ["$(6)"]; \
+	    json.dump(design, open("$(1)/design.json", "w"), indent=2)'
+	sed 's#^design = .*#design = "$(1)/design.json"#' $(5) > $(1)/$(notdir $(5))
+	signoff run $(1)/$(notdir $(5)) --only bench --out $(7) > $(1)/signoff.log 2>&1 || test $$? -eq 1
+	@grep -h -e '^MISMATCH' -e '^BENCH' $(7)/bench/run.*.log || true
+endef
+
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs changes. Each stage
 # depends on a file of the sums of its inputs, which is rewritten only when they differ.

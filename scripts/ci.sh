@@ -41,6 +41,9 @@ step spare-bench-bad make spare-bench-bad
 step metal-eco-source make metal-eco-source
 step metal-eco-function signoff run signoff/cft_1200_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_metal_eco_function
 step metal-eco-bench-bad make metal-eco-bench-bad
+step compact-source make compact-source
+step compact-function signoff run signoff/cft_1200_compact.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_compact_function
+step compact-bench-bad make compact-bench-bad
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
