@@ -215,7 +215,7 @@ The slave follows AMBA 3 AHB-Lite with a 32-bit data bus and a 12-bit byte addre
 
 - A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high. IDLE and BUSY transfers get a zero-wait OKAY response.
 - A transfer with ``hsize`` other than 2 (word), an address with ``haddr[1:0]`` other than 0, or an address outside the map below gets an ERROR response (two cycles, as the protocol requires) and has no effect.
-- Accesses to core registers and to the backend map cross into the core clock and take wait states (``hreadyout`` low). A register access takes 7 to 8 ``hclk`` cycles from its address phase to the end of its data phase, a map access 8 to 10. ``STATUS`` and IDLE or BUSY transfers take no wait state, and an ERROR response takes the protocol's two cycles.
+- Accesses to core registers and to the backend map cross into the core clock and take wait states (``hreadyout`` low). A register access takes 7 to 8 ``hclk`` cycles from its address phase to the end of its data phase, a map access 8 to 10. A transfer whose address phase falls in the last data cycle of a core access takes one cycle more, 8 to 9 for a register and 9 to 11 for a map word, because the bridge raises its request only once it sees that access's acknowledge fall. ``STATUS`` and IDLE or BUSY transfers take no wait state, and an ERROR response takes the protocol's two cycles.
 - While the core is in reset or in its start-up sweep, every access except to ``STATUS`` gets an ERROR response and has no effect.
 - Every register field that is not listed reads as 0 and ignores writes. Writes to read-only registers and reads of write-only ones complete with OKAY.
 
@@ -327,7 +327,7 @@ The slave follows AMBA 3 AHB-Lite with a 32-bit data bus and a 12-bit byte addre
    * - 12
      - DISABLED verdicts
    * - 13
-     - Tuple bindings that could not be placed because the tuple set was full (NEW, NEW_EVICT, MIGRATED, or HIT of an unbound session)
+     - Tuple bindings that could not be placed for lack of a free way (see Where requests meet) on a NEW, NEW_EVICT, MIGRATED, or HIT of an unbound session
    * - 14
      - Sessions marked expired by the age sweep
    * - 15
@@ -342,15 +342,15 @@ Both resets are active low. Each must last at least 16 ns (eight ``hclk`` cycles
 
 Core reset (``rst_n``) alone:
 
-- The pipeline is flushed. Headers accepted before the reset get no verdict. ``vrd_valid`` is low from the first ``clk`` edge at which the synchronized reset is seen (at most three edges after ``rst_n`` falls) until a new header's verdict.
-- ``hdr_ready`` falls within three ``clk`` edges of ``rst_n`` falling, and rises again 256 cycles (the start-up sweep) plus the synchronizer's two cycles after ``rst_n`` rises.
+- The pipeline is flushed. Headers accepted before the reset get no verdict, except those whose verdict leaves before ``vrd_valid`` goes low. ``vrd_valid`` is low from the first ``clk`` edge at which the synchronized reset is seen (at most three edges after ``rst_n`` falls) until a new header's verdict.
+- ``hdr_ready`` falls within three ``clk`` edges of ``rst_n`` falling, and rises again 256 cycles (the start-up sweep) plus the synchronizer's two cycles after ``rst_n`` rises. It is first high at the 259th ``clk`` edge after ``rst_n`` rises.
 - Every core register returns to its reset value: ``enable`` is 0, the keys, lengths and counters are 0, and the start-up sweep writes zero into every session, tuple and backend-map entry. Each header accepted after the sweep gets DISABLED until software has reloaded the configuration and set ``enable``.
-- An AHB transfer to a core register or the map that is open when the fabric side sees the core reset ends with ERROR. A write that the core had already performed stays written. Transfers that start while the core is in reset or sweeping get ERROR. ``STATUS.core_ready`` reads 0 from when the fabric side sees the reset (at most 4 ``hclk`` cycles after the core's synchronized reset) until the sweep is done.
+- An AHB transfer to a core register or the map that is open when the fabric side sees the core reset ends with ERROR. Its ERROR starts at most one ``hclk`` cycle after ``STATUS.core_ready`` first reads 0. A write that the core had already performed stays written. Transfers that start while the core is in reset or sweeping get ERROR. ``STATUS.core_ready`` reads 0 from when the fabric side sees the reset (at most 4 ``hclk`` cycles after the core's synchronized reset) until the sweep is done, and reads 1 at most three ``hclk`` cycles after ``hdr_ready`` first rises.
 - The payload bus is not affected.
 
 Fabric reset (``hresetn``) alone:
 
-- The AHB slave is idle from the first ``hclk`` edge with ``hresetn`` low, and takes a transfer in the first cycle after ``hresetn`` rises.
+- The AHB slave is idle from the first ``hclk`` edge with ``hresetn`` low, and takes a transfer in the first cycle after ``hresetn`` rises. From that edge until the release, ``hreadyout`` is 1 and ``hresp`` OKAY.
 - A transfer that was open when the reset came is dropped without a response. If it was a write and the core had already taken the request, the write takes effect with its full, correct data; otherwise it has no effect. A register or map word is never written with partial or cleared data.
 - A transfer that starts right after the release completes normally. The core finishes a request that the reset cut short within about 12 ``clk`` cycles, well inside the minimum reset length, and the fabric side raises a new request only once it sees the core's acknowledge low.
 - The core, its tables and the header and verdict ports keep running.
@@ -363,14 +363,14 @@ Where requests meet
 Headers are processed in acceptance order, and each sees every table write of every header accepted before it. The cases below state the outcome where two requests meet on one address or resource.
 
 - Back-to-back headers on one set: the second header's decision includes the first one's session and tuple writes, as if the first had finished before the second started.
-- Migration drop and insert: a MIGRATED verdict removes the old binding and places the new one in the same header. When both lie in one tuple set, the new binding takes the freed way. Otherwise it takes the lowest free way of its set that is not in the freed way's memory, and if there is none the binding is not placed (counter 13) and the session becomes unbound.
+- Drop and insert: a header that places a tuple binding (NEW, NEW_EVICT, MIGRATED, or HIT of an unbound session) takes the lowest free way of its tuple set. When the same header removes a binding (a MIGRATED verdict, or a new session whose victim way held one) and both lie in one tuple set, the new binding takes the freed way. Otherwise it leaves out the freed way's memory. If no way is left, the binding is not placed (counter 13) and the session is stored unbound.
 - Two sessions may bind the same tuple. A session is on its known tuple when any tuple way that matches the header's tuple holds that session's location.
-- AHB map write against a header's map read: every header accepted after the write's data phase ended with OKAY sees the new entry. A header accepted while the write was waiting may see the old or the new entry. A map read returns the entry as last written.
-- Key, length, service-port, enable, timeout and tick writes with headers in flight: a header accepted after the write completed uses the new value. A header accepted while the write was waiting may use the old or the new value, and for a key it may use a mix of old and new words. Software changes a setting's key and length only while no connection ID carries that setting's rotation bits.
-- Counter reads: a ``SNAPSHOT`` write captures all counters at one ``clk`` edge, after every verdict that left before the write completed and possibly after some that left while it waited. Counter reads return that capture until the next ``SNAPSHOT`` write.
+- AHB map write against a header's map read: every header accepted after the write's data phase ended with OKAY sees the new entry. A header accepted before the write's address phase sees the old entry. A header accepted while the write was waiting may see the old or the new entry. A map read returns the entry as last written.
+- Key, length, service-port, enable, timeout and tick writes with headers in flight: a header accepted after the write completed uses the new value. A header accepted before the write's address phase uses the old value. A header accepted while the write was waiting may use the old or the new value, and for a key it may use a mix of old and new words. The age sweep may use the old or the new ``TIMEOUT`` while the write waits. Software changes a setting's key and length only while no connection ID carries that setting's rotation bits.
+- Counter reads: a ``SNAPSHOT`` write captures all counters at one ``clk`` edge, after every verdict that left before the write's address phase and possibly after some that left while it waited. Counter reads return that capture until the next ``SNAPSHOT`` write.
 - Age sweep against headers: the sweep never delays a header, and a header that uses a session in the cycle the sweep marks it still sees the session as the timeout rule gives it.
 - Accesses during reset and during the start-up sweep: as in Resets above.
-- Two AHB transfers never overlap, since the slave completes one before it takes the next.
+- Two core accesses never overlap, since the bridge raises a request only after the previous one's acknowledge has fallen.
 
 1.2 GHz grade
 -------------
@@ -411,7 +411,7 @@ The 1.2 GHz grade (``cft_1200``) is the same block with ``clk`` at 0.833 ns. Its
 
 After a core reset the grade therefore ticks every 0.221 s, and the idle timeout of 120 ticks lasts 26.5 s, until software writes ``TICK`` and ``TIMEOUT``. With ``TICK`` at 0x11E377 a tick lasts 300,120,064 cycles, which is 0.250 s at 0.833 ns. The 16 ns reset is still eight ``hclk`` cycles, and the core still finishes a request that a fabric reset cut short well inside it (about 12 ``clk`` cycles, 10.0 ns).
 
-At 0.833 ns an AHB transfer on its own takes, from its address phase to the end of its data phase, 7 ``hclk`` cycles for a register and 8 or 9 for a map word while the bridge is idle. A transfer whose address phase comes in the cycle right after the previous core access ended can wait one cycle more, until the bridge sees that access's acknowledge fall, so the windows are 7 to 8 and 8 to 10 in that cycle.
+At 0.833 ns an AHB transfer on its own takes, from its address phase to the end of its data phase, 7 ``hclk`` cycles for a register and 8 or 9 for a map word while the bridge is idle. A transfer whose address phase comes in the cycle after the last data cycle of a core access can wait one cycle more, until the bridge sees that access's acknowledge fall, so the windows are 7 to 8 and 8 to 10 in that cycle. For an address phase in that last data cycle itself, the windows given in AHB-Lite slave above hold at 0.833 ns as well.
 
 Release 2.2
 -----------

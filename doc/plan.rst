@@ -160,7 +160,7 @@ The backend-map entry is the ``MAP<i>`` register word.
 Session and tuple rules
 -----------------------
 
-A tick counter ``now`` of 9 bits counts ticks of (``TICK`` + 1) x 256 cycles from 0 at the end of the core reset. A header uses the value of ``now`` in its S4 cycle, both for its live checks and for the stamps it writes. A ``TICK`` write applies to the tick in progress, which ends once it has lasted (``TICK`` + 1) x 256 cycles under the new value, or at its next 256-cycle step if it has already lasted longer. The age of a session entry is (now - stamp) mod 512. A way is live when it is valid, its state is not 3 and its age is at most ``TIMEOUT``. It is dead when it is valid but not live.
+A tick counter ``now`` of 9 bits counts ticks of (``TICK`` + 1) x 256 cycles from 0 at the second ``clk`` edge after ``rst_n`` rises. A header uses the value of ``now`` in its S4 cycle, both for its live checks and for the stamps it writes. A ``TICK`` write applies to the tick in progress, which ends once it has lasted (``TICK`` + 1) x 256 cycles under the new value, or at its next 256-cycle step if it has already lasted longer. The age of a session entry is (now - stamp) mod 512. A way is live when it is valid, its state is not 3 and its age is at most ``TIMEOUT``. It is dead when it is valid but not live.
 
 For a trackable header with CID set s and tag g, tuple set t and tag u:
 

@@ -11,14 +11,14 @@ Checks
 - Every verdict is compared in all 96 bits, in acceptance order, exactly nine cycles after its accepting edge. A missing, late or extra verdict fails.
 - ``pay_out`` is compared with ``pay_in`` of two cycles earlier in every cycle, resets included.
 - ``hdr_ready`` alternates in every cycle once the start-up sweep is done. It is low from the third ``clk`` edge after ``rst_n`` falls, and rises 257 to 261 cycles after ``rst_n`` rises (258 is seen).
-- The AHB master checks the two-cycle ERROR response, zero-wait OKAY for IDLE and BUSY, an idle slave during ``hresetn``, and, at the functional ``clk`` period, the access times of a transfer on its own (7 to 8 ``hclk`` cycles for a register, 8 to 10 for a map word).
+- The AHB master checks the two-cycle ERROR response, zero-wait OKAY for IDLE and BUSY, an idle slave during ``hresetn``, and, at the functional ``clk`` period, the access times of a transfer on its own, one whose address phase falls in no other transfer's data phase (Gannett-CFT interface, AHB-Lite slave). A transfer whose address phase falls in the last data cycle of a core access is therefore not checked.
 - Counters are read through ``SNAPSHOT``. The sixteen values must equal the model's counters at one edge between the start and the end of the ``SNAPSHOT`` write. Counter 14 must lie in the range that the model allows for the age sweep.
 
 Where the specification allows more than one outcome, the bench accepts exactly those outcomes and then follows the one that the block took:
 
 - A header accepted while a register or map write is still open is checked against the old and the new value.
 - A write cut short by a fabric reset may or may not take effect. The word is settled by the next read, or, for a write-only key, by the first later header whose verdict tells the two keys apart. A read that returns anything but the old or the new word fails.
-- The tick phase is not visible at the ports, so the ageing run places ticks by the rules of the specification. Tick k starts (``TICK`` + 1) x 256 k cycles after the core reset ends, which is two cycles after ``rst_n`` rises, and a header takes ``now`` four cycles after its acceptance. Headers near a boundary are kept 48 cycles or more away from it. After a ``TICK`` write that ends a running tick early, a probe flow sent in every slot with ``TIMEOUT`` at 0 finds the boundary to the slot, and it must lie within 8 cycles of the predicted one. From there the run places every header by that boundary.
+- The tick phase is not visible at the ports, so the ageing run places ticks by the rules of the specification. Tick k starts (``TICK`` + 1) x 256 k cycles after tick 0, which starts at the edge that the specification gives (Gannett-CFT plan, Session and tuple rules), and a header takes ``now`` four cycles after its acceptance. Headers near a boundary are kept 48 cycles or more away from it. After a ``TICK`` write that ends a running tick early, a probe flow sent in every slot with ``TIMEOUT`` at 0 finds the boundary to the slot, and it must lie within 8 cycles of the predicted one. From there the run places every header by that boundary.
 - A dead way that a header reuses may or may not have been marked by the sweep, so counter 14 is held to a range. After an idle time of two full sweep passes the model marks every dead way. A snapshot read at that point gives the count exactly, and the ageing run then closes the range on it.
 
 Runs
@@ -231,7 +231,7 @@ The grade runs the Release 1.1 bench, all twelve runs, with ``clk`` at 0.833 ns.
 
 We derived the windows from the bridge's handshake (Gannett-CFT plan, Clocks, resets and crossings). Take the address phase to end at ``hclk`` edge A. The slave raises ``req`` at A + 1, the core sees it through two flops and takes the request one ``clk`` edge later, and a register access raises ``ack`` at the next edge. ``ack`` therefore rises 3 to 4 core cycles after A + 1 (2.50 to 3.33 ns), which always falls between edges A + 2 and A + 3. The fabric half sees ``ack`` through two flops and raises ``hreadyout`` one edge later, so a register access takes exactly 7 cycles. A map access waits for the next odd core edge and for the map's own acknowledge, so its ``ack`` rises 3 or 4 core cycles later, 5.00 to 6.66 ns after A + 1. That is on either side of edge A + 4, so a map access takes 8 or 9 cycles.
 
-These figures hold when the bridge is idle at the address phase. The fabric half starts no new request until it sees ``ack`` low again. ``req`` falls one edge before the previous access ends, and ``ack`` follows 1.67 to 2.50 ns later, so an address phase in the cycle right after that end can wait one cycle more. That gives the windows of the check below. Their union is the window that the interface gives for the grade (Gannett-CFT interface, 1.2 GHz grade). The bench runs without path delays, and the register window keeps at least 0.5 ns of margin at both ends for the delays of the crossing in silicon.
+These figures hold when the bridge is idle at the address phase. The fabric half starts no new request until it sees ``ack`` low again. ``req`` falls one edge before the previous access ends, and ``ack`` follows 1.67 to 2.50 ns later, so an address phase in the cycle after that access's last data cycle can wait one cycle more. An address phase in the last data cycle itself ends one edge earlier, but its ``req`` waits for the same fall of ``ack``, so it takes exactly one cycle more than in the cycle after. That gives the three rows below, which are the windows that the interface gives for the grade (Gannett-CFT interface, 1.2 GHz grade). The bench checks the first two rows but not the third, since such a transfer is not on its own. The bench runs without path delays, and the register window keeps at least 0.5 ns of margin at both ends for the delays of the crossing in silicon.
 
 .. list-table:: Access-time windows at 0.833 ns, in ``hclk`` cycles from the address phase to the end of the data phase
    :header-rows: 1
@@ -243,11 +243,14 @@ These figures hold when the bridge is idle at the address phase. The fabric half
    * - Any later cycle, with the bridge idle
      - 7
      - 8 to 9
-   * - In the cycle right after the previous core access ended
+   * - In the cycle after the last data cycle of the previous core access
      - 7 to 8
      - 8 to 10
+   * - In the last data cycle of the previous core access (not checked)
+     - 8 to 9
+     - 9 to 11
 
-The design review gave 7 and 8 or 9 at 833 ps. That holds for an idle bridge, and the second row adds the cycle of the handshake's return.
+The design review gave 7 and 8 or 9 at 833 ps. That holds for an idle bridge, and the other two rows add the wait for the handshake's return.
 
 We ran the grade's sign-off bench check on the grade's sources, with the seeds of the design description, and all twelve runs passed in 38 s. We also ran the twelve runs at seeds 1 to 60 (720 runs) with the grade's bench. The only failures were three ``test=collide`` runs (seeds 11, 22 and 54), where the bench's own stimulus check found that a directed header did not reach its intended case. At 0.943 ns the same run fails that way at seeds 34 and 40, so the cause is in the stimulus and not in the period. To see the access times themselves, a scratch copy of the bench printed every one in 576 runs at 0.833 ns (all twelve tests at seeds 1 to 12, and nine of them at seeds 13 to 60). The phase of ``hclk`` against ``clk`` moves by 334 ps every ``hclk`` cycle, so every run passes through all phases.
 
@@ -303,7 +306,7 @@ Release 2.1 bench
 
 Release 2.1 (the grade with spare cells) has a bench patch of its own, applied after the ECO and grade patches and only to its own sources, so that Release 2.0 keeps the bench it was released with. It changes two things, and the twelve runs of the design description stay as they are, since sign-off takes twelve runs at most.
 
-``test=ahb`` ends with chains of two to four register and map accesses in which each transfer's address phase comes in the cycle right after the previous core access ends, 40 chains alone and 40 under header traffic. Reads are compared with the words written earlier in their chain or with the model. The grade's access-time check then reaches the second row of its windows, which no locked run reaches on its own. Its limits are unchanged, and its message now says which window it judged. At 0.833 ns the run fails unless both kinds of access were checked in that row. The same chains run alone as ``test=ahb_after_core``.
+``test=ahb`` ends with chains of two to four register and map accesses in which each transfer's address phase comes in the cycle after the last data cycle of the previous core access, 40 chains alone and 40 under header traffic. Reads are compared with the words written earlier in their chain or with the model. The grade's access-time check then reaches the second row of its windows, which no locked run reaches on its own. Its limits are unchanged, and its message now says which window it judged. At 0.833 ns the run fails unless both kinds of access were checked in that row. The same chains run alone as ``test=ahb_after_core``. No chain puts an address phase in the last data cycle of the access before it, so the third row of the windows stays unchecked.
 
 .. list-table:: Access times of ``test=ahb`` (seed 6) at 0.833 ns with the Release 2.1 bench
    :header-rows: 1
