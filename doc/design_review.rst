@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and had only the requirements and the plan, and its sections on the 1.2 GHz grade, on spare cells, on the metal-only ECO and on the compact derivative were each reviewed once more before that work was built. The reviewers worked concrete cases through it and reported only faults they could show. The table keeps each fault, what the specification now says, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=collide``).
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and had only the requirements and the plan, and its sections on the 1.2 GHz grade, on spare cells, on the metal-only ECO, on the compact derivative and on the age sweep of Release 3.1 were each reviewed once more before that work was built. The reviewers worked concrete cases through it and reported only faults they could show. The table keeps each fault, what the specification now says, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=collide``).
 
 First review
 ------------
@@ -91,8 +91,8 @@ Second review
    * - 3
      - A stamp that wraps lets a session idle for longer than the wrap period look live again.
      - medium
-     - A 9-bit stamp with an age sweep that marks dead ways expired, using the bank that headers leave free, and that skips a way a header has just written. ``TIMEOUT`` is at most 255 ticks. The sweep stops only while every header reads one bank, which the specification states.
-     - ``test=ageing`` (a session idle for more than 512 ticks)
+     - A 9-bit stamp with an age sweep that marks dead ways expired, using the read edges that headers leave free in each bank, and that skips a way a header has just written. ``TIMEOUT`` is at most 255 ticks. A bank's sweep stops only while every header reads that bank, which the specification states. In Releases 1.0 to 3.0 a stream whose headers read the banks in turn stops one bank's sweep too (S1 below).
+     - ``test=ageing`` (a session idle for more than 512 ticks under a stream that reads one bank, and in the Release 3.1 bench two sessions idle for 515 ticks under a full-rate stream that reads the banks in turn, also run alone as ``test=sweep_alternate``)
    * - 4
      - Resetting the payload stages with the core reset replaced about 17 words of the pass-through bus with zeros.
      - medium
@@ -255,3 +255,40 @@ The section of the plan on the compact derivative (Gannett-CFT plan, section "Co
      - The pair trials and ``compact-1`` (run record Compact derivative: floorplan), with the address and read classes of scripts/pair_paths.tcl at placement and global route (``make compact-pair-report``), and the clock report's ``register_to_sram`` and ``sram_to_register`` classes on the routed layout
 
 Checked and found sound by the reviewer: the slot and core, the 86 um that stacked backend macros would take of the 97.44 um band, the fit of every pin group in its share, the horizontal tracks of the band against the 576 payload nets, the spare stage's queries for the band and the pair, the predicted tree padding, and the defaults of the stage settings, which rebuild Releases 1.0 to 2.2 unchanged.
+
+Review of the age sweep of Release 3.1
+--------------------------------------
+
+The section of the plan on the age sweep (Gannett-CFT plan, section "Age sweep") was given, with the requirements, the whole plan, the interface and the Release 3.1 RTL, to one reviewer who had no part in it. The first row is the fault of Releases 1.0 to 3.0 that the new sweep mends. The reviewer found no fault in the new sweep itself and showed three around it, none high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Releases 1.0 to 3.0 start a sweep operation only when none is in flight, so the sweep reads at every second read edge, always beside every second header of a full-rate stream, and takes the bank that header does not read. When headers read the banks in turn, every header beside a sweep read reads the same bank, and the other bank is never swept. Sessions A (bank 0) and B (bank 1), idle for 515 ticks under such a stream with ``TICK`` 0 and ``TIMEOUT`` 255, should come back NEW, and one of them comes back HIT with its old location, port and backend. A dead way whose age has wrapped also looks young to the victim choice, so a live session can be evicted in its place. A source can make such a stream on purpose, since the hash is fixed.
+     - high
+     - The sweep reads at every read edge, the bank that no header reads there, or the banks in turn when no header reads, with two operations in flight. A bank is then read at least at every second read edge that headers leave free in it.
+     - ``test=ageing`` and ``test=sweep_alternate`` of the Release 3.1 bench, and ``make compact-bench-bad`` (in CI), which must see the case fail on the Release 3.0 RTL
+   * - S2
+     - Release 3.1 takes the compact configuration, so ``make`` no longer builds the Release 3.0 layout, while the plan and the release history still call ``cft_1200_compact`` Release 3.0 and say that every release rebuilds from the checkout.
+     - medium
+     - Release 3.1 replaces Release 3.0 for the next chip. The plan and the release history say so, Release 3.0 builds from its release commit, and the release run of Release 3.1 makes every figure and record of the compact layout again.
+     - The release run of Release 3.1 (runs/signoff.rst)
+   * - S3
+     - A stream in which nearly every header reads one bank still stops that bank's sweep, as the plan states, but neither the interface nor the bench says so. A session idle for 514 ticks under such a stream comes back HIT, while the model, which ages sessions on a tick count that does not wrap, predicts NEW.
+     - low
+     - The interface gives the condition under which an idle session can come back live (Gannett-CFT interface, Where requests meet), and the verification note says that the model holds only inside it (Release 3.1 bench).
+     - No bench run reaches the limit, since the model cannot follow it
+   * - S4
+     - The plan gave the chance of a one-bank stream lasting 100 headers as below 2^-99. It is 2 x 2^-100, which is 2^-99.
+     - low
+     - The plan gives 2^-99.
+     -
+
+Checked and found sound by the reviewer: the bank choice at every read edge, the overlap of two operations on one set of registers, the header write at the write-back edge going to the other bank, the skip rule, the row pointers, the write-back of state 3 with every other bit kept, counter 14, the start after the start-up sweep and after a core reset, ``TIMEOUT`` writes, and the plan's bounds (every second free read edge of a bank, 512 free read edges a pass, 32,768 read edges of dead time at the shortest tick, one in 64). The reviewer ran a scratch testbench of the session unit beside the Release 3.0 unit on the same inputs, with a shadow copy of the tables, in 216 runs of 125,000 cycles over six bank patterns, three header densities and twelve seeds, 36 runs of 1.5 million cycles with ``TIMEOUT`` changes and wrapping ages, and 24 runs with core resets: no error, and no header output that differs from Release 3.0. Its checker caught each of three faulty copies of the sweep at once. Synthesis, timing, the project's own bench and ``TICK`` writes were left to the project's runs.

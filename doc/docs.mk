@@ -23,7 +23,7 @@ floorplan-pictures: $(SPARE_FINAL)/$(DESIGN).def $(COMPACT_FINAL)/$(DESIGN).def 
 	    --title "Release 2.1/2.2 (cft_1200_spare), Release 1.0 slot"
 	magick mvg:$(SPARE_FINAL)/floorplan.mvg -strip -colors 64 PNG8:doc/floorplan_cft_1200_spare.png
 	$(FLOORPLAN_PICTURE) --def $(COMPACT_FINAL)/$(DESIGN).def --out $(COMPACT_FINAL)/floorplan.mvg \
-	    --title "Release 3.0 (cft_1200_compact), compact slot"
+	    --title "Release 3.1 (cft_1200_compact), compact slot"
 	magick mvg:$(COMPACT_FINAL)/floorplan.mvg -strip -colors 64 PNG8:doc/floorplan_cft_1200_compact.png
 
 # POWER BREAKDOWN
@@ -36,6 +36,6 @@ power-breakdown: scripts/power_breakdown.py
 	python3 scripts/power_breakdown.py \
 	    --run "Release 2.1 (cft_1200_spare)=build/signoff/$(SPARE)" --def $(SPARE_FINAL)/$(DESIGN).def \
 	    --config signoff/$(SPARE).toml \
-	    --run "Release 3.0 (cft_1200_compact)=build/signoff/$(COMPACT)" --def $(COMPACT_FINAL)/$(DESIGN).def \
+	    --run "Release 3.1 (cft_1200_compact)=build/signoff/$(COMPACT)" --def $(COMPACT_FINAL)/$(DESIGN).def \
 	    --config signoff/$(COMPACT).toml \
 	    $(foreach lef,$(shell tclsh scripts/layout_files.tcl lefs),--lef $(lef)) --out $(POWER_TABLES)

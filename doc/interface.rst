@@ -368,7 +368,7 @@ Headers are processed in acceptance order, and each sees every table write of ev
 - AHB map write against a header's map read: every header accepted after the write's data phase ended with OKAY sees the new entry. A header accepted before the write's address phase sees the old entry. A header accepted while the write was waiting may see the old or the new entry. A map read returns the entry as last written.
 - Key, length, service-port, enable, timeout and tick writes with headers in flight: a header accepted after the write completed uses the new value. A header accepted before the write's address phase uses the old value. A header accepted while the write was waiting may use the old or the new value, and for a key it may use a mix of old and new words. The age sweep may use the old or the new ``TIMEOUT`` while the write waits. Software changes a setting's key and length only while no connection ID carries that setting's rotation bits.
 - Counter reads: a ``SNAPSHOT`` write captures all counters at one ``clk`` edge, after every verdict that left before the write's address phase and possibly after some that left while it waited. Counter reads return that capture until the next ``SNAPSHOT`` write.
-- Age sweep against headers: the sweep never delays a header, and a header that uses a session in the cycle the sweep marks it still sees the session as the timeout rule gives it.
+- Age sweep against headers: the sweep never delays a header, and a header that uses a session in the cycle the sweep marks it still sees the session as the timeout rule gives it. A session idle for 512 ticks or more comes back live only if headers left its session bank free at fewer than 512 read edges in the 256 ticks before its age wrapped (Gannett-CFT plan, Age sweep), which takes a stream in which nearly every header reads that bank. In Releases 1.0 to 3.0 a full-rate stream whose headers read the two banks in turn does the same to one bank.
 - Accesses during reset and during the start-up sweep: as in Resets above.
 - Two core accesses never overlap, since the bridge raises a request only after the previous one's acknowledge has fallen.
 

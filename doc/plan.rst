@@ -181,12 +181,15 @@ Age sweep
 
 The stamp has 9 bits, so a session left idle for 512 ticks would look fresh again. An age sweep therefore marks dead ways expired (state 3) before that can happen.
 
-- Each bank has its own row pointer. At a read edge (odd edge, see Slot schedule) with no sweep operation in flight, the sweep reads all four session ways of the next row of the bank that no header reads at that edge. When neither bank is read by a header, the banks take turns.
+- Each bank has its own row pointer. At every read edge (odd edge, see Slot schedule) after the start-up sweep, the sweep reads all four session ways of the next row of one bank: the bank that no header reads at that edge, or, when no header reads, the bank that the sweep did not read last.
 - The data is registered at the next edge. Each way that is valid, not in state 3 and older than ``TIMEOUT`` is marked.
 - At the third edge after the read (an even edge whose only header write goes to the other bank), the marked ways are written back with state 3 and every other bit unchanged. A way that a header wrote in the same row at the first edge after the read is left out, since that header's data is newer.
+- The next read comes at the edge of the mark, so two operations are in flight at once. The row pointer moves at the edge after the read, before the next read of that bank.
 - Counter 14 counts the marked ways that are written.
 
-One operation takes four cycles, so a pass over both banks takes at least 2,048 cycles, while the shortest tick is 256 cycles and ``TIMEOUT`` is at most 255 ticks. Every row is therefore revisited long before an idle way's age can wrap, as long as each bank gets read edges that headers leave free. A stream in which every header reads one bank stops that bank's sweep; with random hashing the chance of that lasting even 100 headers is below 2^-99. A header that reads a row just before the sweep writes it evaluates the timeout itself and reaches the same result.
+A bank is read at every read edge at which a header reads the other bank, and at least at every second read edge that headers leave free in it, whatever the other bank's headers do. A pass over a bank's 256 rows therefore takes at most 512 read edges that headers leave free in that bank, and 1,024 cycles for both banks when no header arrives. A dead way stays dead for at least 256 ticks before its age wraps, since ``TIMEOUT`` is at most 255, and that is 32,768 read edges at the shortest tick of 256 cycles. Every dead way is therefore marked before its age wraps as long as headers leave its bank free at 512 of those read edges, one in 64. A stream in which every header reads one bank stops that bank's sweep. With random hashing the chance of that lasting 100 headers is 2^-99, but the hash is fixed, so a source that picks its connection IDs can make such a stream. A header that reads a row just before the sweep writes it evaluates the timeout itself and reaches the same result.
+
+Releases 1.0 to 3.0 start an operation only when none is in flight, so they read at every second read edge. A full-rate stream whose headers read the two banks in turn then puts the same bank's headers beside every sweep read, and the other bank is never swept. Release 3.1 has the sweep described above.
 
 Slot schedule
 -------------
@@ -500,7 +503,7 @@ Checks
 Compact derivative
 ------------------
 
-The next chip gives each of its eight trackers a slot about 10% smaller than the Release 1.0 slot. ``cft_1200_compact`` (Release 3.0) is the function of Release 2.2 at 833 ps, with the spare cells of Release 2.1, in that slot. Function, ports, clocks, modes, constraints, port budgets, layers and every other target are the grade's, and Releases 1.0 to 2.2 keep rebuilding byte for byte. The flow's own stages build it. Where a stage held a rule of the Release 1.0 floorplan, it gained a setting whose default keeps that rule, and the derivative's settings give the slot, the channels, the backend pair, the pin sequence, the M9 pitch and the tree aim.
+The next chip gives each of its eight trackers a slot about 10% smaller than the Release 1.0 slot. ``cft_1200_compact`` (Release 3.1) is the function of Release 2.2 with the age sweep of Release 3.1 (section Age sweep) at 833 ps, with the spare cells of Release 2.1, in that slot. It replaces Release 3.0, the same derivative with the age sweep of Release 2.2, which builds from its release commit. Function, ports, clocks, modes, constraints, port budgets, layers and every other target are the grade's, and Releases 1.0 to 2.2 keep rebuilding byte for byte. The flow's own stages build it. Where a stage held a rule of the Release 1.0 floorplan, it gained a setting whose default keeps that rule, and the derivative's settings give the slot, the channels, the backend pair, the pin sequence, the M9 pitch and the tree aim.
 
 .. list-table:: The two slots
    :header-rows: 1

@@ -46,8 +46,8 @@ All runs are listed in the design description, the workload first because its ac
      - One set filled back to back and evicted, five bindings into one tuple set, unbound retries, a same-set and tag pair from two flows (bound and unbound), migration inside a full tuple set, to another set of the same bank (freed way left out) and of the other bank, two sessions on one tuple, a map word rewritten during traffic then a migration, NO_BACKEND, a victim whose binding lies in the new tuple set, random traffic on three sets and six tuples, one flow under two service ports that differ in one bit (each of the 16 bits around 8443), 1,500 mixed headers under ``SERVICE_PORT`` 8443
      - first 6 and 7, second 1 and 2
    * - ``test=ageing``
-     - Tick length at ``TICK`` 20 from the core reset over six boundaries, the end of a running tick after a ``TICK`` write of 0, eviction among four live ways at twelve age patterns from 0 to 255, eviction of the oldest live way and the lower way on a tie, a session live at an age of ``TIMEOUT`` and dead one tick later, a session idle for 515 ticks, headers at the timeout while the sweep runs, one bank swept during a header stream on the other, counter 14
-     - second 3
+     - Tick length at ``TICK`` 20 from the core reset over six boundaries, the end of a running tick after a ``TICK`` write of 0, eviction among four live ways at twelve age patterns from 0 to 255, eviction of the oldest live way and the lower way on a tie, a session live at an age of ``TIMEOUT`` and dead one tick later, a session idle for 515 ticks, headers at the timeout while the sweep runs, one bank swept during a header stream on the other, counter 14. The Release 3.1 bench adds two sessions idle for 515 ticks under a stream that reads the banks in turn (Release 3.1 bench)
+     - second 3, S1
    * - ``test=ahb``
      - STATUS during the sweep, reset values, stored bits, write-only keys, ERROR for bad sizes, misaligned and unmapped addresses with no effect, IDLE and BUSY, a back-to-back mix, a write to a counter, map writes each followed at once by a header that must see them, key, length, port, timeout, tick and enable writes under traffic, snapshots under traffic
      -
@@ -486,3 +486,24 @@ Questions on the specification
 - When a ``TICK`` write takes effect is stated in the specification (Gannett-CFT plan, Session and tuple rules). The ageing run checks both cases, a tick shorter than the new length and one that has already lasted longer.
 - A write that a fabric reset cuts in its address phase cannot have reached the core, but the bench also accepts the new value there, as it does for every cut write.
 - Up to Release 2.1, a NO_BACKEND verdict whose index came from the CID hash (``decoded`` 0) does not carry that index, since bits 44:36 are zero, and the slow path that installs the entry must hash the connection ID itself. ``test=no_backend`` installs such entries at the CID set that the bench computes. From Release 2.2 the verdict carries the set in bits 44:36 (Release 2.2 bench above).
+
+Release 3.1 bench
+-----------------
+
+Release 3.1 reads the session table for the age sweep at every read edge (Gannett-CFT plan, Age sweep). Its bench patch, compact/bench.patch, applies after those of Release 2.2 and only to the Release 3.1 sources, so every earlier release keeps its bench. The model is unchanged. It ages sessions on a tick count that does not wrap, so it takes a session idle for more than ``TIMEOUT`` ticks as dead whatever the sweep did. That matches the RTL only while each bank gets the free read edges that the plan asks for, and the headers of every run stay within that.
+
+The patch adds one case, which runs at the end of ``test=ageing`` after a core reset, since sign-off takes twelve runs at most, and alone as ``test=sweep_alternate``:
+
+- With ``TICK`` 0, ``TIMEOUT`` 255 and every map entry valid but eight in each bank, session A (bank 0) and session B (bank 1) are opened with NEW.
+- For 515 ticks, unmapped headers whose sets lie in those sixteen holes then arrive at every accepting edge, header k in bank k mod 2. Each gets NO_BACKEND and writes nothing.
+- A and B are sent again and must both come back NEW, each with its own message if not.
+- The run fails if a stream header is not accepted two cycles after the one before, if a verdict is missing or late, or if two headers in a row read the same bank. The bank is read from bit 44 of each verdict.
+- The seed moves the start of the stream by 0 or 2 cycles, so the bank that Release 3.0 leaves unswept changes with the seed.
+
+With the Release 3.1 RTL the stream has 65,857 headers and both sessions come back NEW. The twelve runs of the design description pass under sign-off, and ``test=ageing`` takes 368 us of simulated time instead of 247 us. ``make compact-bench-bad`` applies the Release 3.1 bench without its RTL patch and runs ``test=sweep_alternate`` (seed 13) under sign-off. The Release 3.0 RTL never sweeps bank 0 in it, and the run fails with::
+
+  MISMATCH 120561000 ps cycle 144731: verdict of header accepted at cycle 144722
+  MISMATCH 120565000 ps cycle 144736: header A of session set 235 gave HIT (code 0) after 515 idle ticks, not NEW
+  BENCH FAIL sweep_alternate: 2 mismatches
+
+The target fails unless the second line, or the same line for B, appears. Seed 5 fails on B instead, and both seeds also fail at 0.943 ns and pass with the Release 3.1 RTL. The stall, verdict and bank-order checks were seen to fail by hand, once each, on a copy of the bench with one gap in the stream and one header in the wrong bank.
