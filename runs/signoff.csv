@@ -33,20 +33,20 @@ cft_1200,timed_endpoints,39974
 cft_1200,wire_length_um,334747
 cft_1200_compact,bench_headers_per_kcycle,500
 cft_1200_compact,bench_latency_cycles,9
-cft_1200_compact,cell_area_um2,4601.96
+cft_1200_compact,cell_area_um2,4630.86
 cft_1200_compact,core_area_um2,21790.2
 cft_1200_compact,die_area_um2,22446.2
-cft_1200_compact,excepted_endpoints,14960
+cft_1200_compact,excepted_endpoints,14984
 cft_1200_compact,exceptions,9
-cft_1200_compact,hold_slack_ns,0.006411
+cft_1200_compact,hold_slack_ns,0.006373
 cft_1200_compact,max_delays_ns,12.833
 cft_1200_compact,period_ns,0.833
-cft_1200_compact,power_mw,131.539
-cft_1200_compact,setup_slack_ns,0.021972
-cft_1200_compact,synth_cells,21524
+cft_1200_compact,power_mw,132.376
+cft_1200_compact,setup_slack_ns,0.049575
+cft_1200_compact,synth_cells,21696
 cft_1200_compact,throughput_mhps,600.24
-cft_1200_compact,timed_endpoints,39974
-cft_1200_compact,wire_length_um,320435
+cft_1200_compact,timed_endpoints,40030
+cft_1200_compact,wire_length_um,320785
 cft_1200_eco1,bench_headers_per_kcycle,500
 cft_1200_eco1,bench_latency_cycles,9
 cft_1200_eco1,cell_area_um2,4655.12
