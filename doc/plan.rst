@@ -187,7 +187,7 @@ The stamp has 9 bits, so a session left idle for 512 ticks would look fresh agai
 - The next read comes at the edge of the mark, so two operations are in flight at once. The row pointer moves at the edge after the read, before the next read of that bank.
 - Counter 14 counts the marked ways that are written.
 
-A bank is read at every read edge at which a header reads the other bank, and at least at every second read edge that headers leave free in it, whatever the other bank's headers do. A pass over a bank's 256 rows therefore takes at most 512 read edges that headers leave free in that bank, and 1,024 cycles for both banks when no header arrives. A dead way stays dead for at least 256 ticks before its age wraps, since ``TIMEOUT`` is at most 255, and that is 32,768 read edges at the shortest tick of 256 cycles. Every dead way is therefore marked before its age wraps as long as headers leave its bank free at 512 of those read edges, one in 64. A stream in which every header reads one bank stops that bank's sweep. With random hashing the chance of that lasting 100 headers is 2^-99, but the hash is fixed, so a source that picks its connection IDs can make such a stream. A header that reads a row just before the sweep writes it evaluates the timeout itself and reaches the same result.
+A bank is read at every read edge at which a header reads the other bank, and at least at every second read edge that headers leave free in it, whatever the other bank's headers do. A pass over a bank's 256 rows therefore takes at most 512 read edges that headers leave free in that bank, and 1,024 cycles for both banks when no header arrives. A dead way stays dead for at least 256 ticks before its age wraps, since ``TIMEOUT`` is at most 255, and that is 32,768 read edges at the shortest tick of 256 cycles. Every dead way is therefore marked before its age wraps as long as headers leave its bank free at 512 of those read edges, one in 64. A stream in which every header reads one bank stops that bank's sweep. With random hashing the chance of that lasting 100 headers is 2^-99, but the hash is fixed, so a source that picks its connection IDs can make such a stream. A header that reads a row just before the sweep writes it evaluates the timeout itself and reaches the same result. Each session macro takes at most a read at every odd edge and a write at every even edge, which the specification's SRAM power at full rate covers.
 
 Releases 1.0 to 3.0 start an operation only when none is in flight, so they read at every second read edge. A full-rate stream whose headers read the two banks in turn then puts the same bank's headers beside every sweep read, and the other bank is never swept. Release 3.1 has the sweep described above.
 
