@@ -36,7 +36,10 @@ before, so the one set of capture, mark and row registers serves both. The row
 pointer moves at the capture edge, and the write-back takes its row and bank
 from registers loaded at the capture. The bank choice is unchanged: the bank
 that the header of that edge does not read, or the other bank than the last
-when no header reads. A bank is then read at least at every second read edge
+when no header reads. The write-back had no share in the fault and keeps its
+edge: the only header write at the third edge after a read is that of the
+header that read beside the sweep's read, which is always in the other bank,
+so the write-back never waits. A bank is then read at least at every second read edge
 that headers leave free in it (Gannett-CFT plan, Age sweep). The review of the
 new sweep found no fault in it (Gannett-CFT design review, Review of the age
 sweep of Release 3.1).
