@@ -506,4 +506,4 @@ With the Release 3.1 RTL the stream has 65,857 headers and both sessions come ba
   MISMATCH 120565000 ps cycle 144736: header A of session set 235 gave HIT (code 0) after 515 idle ticks, not NEW
   BENCH FAIL sweep_alternate: 2 mismatches
 
-The target fails unless the second line, or the same line for B, appears. Seed 5 fails on B instead, and both seeds also fail at 0.943 ns and pass with the Release 3.1 RTL. The stall, verdict and bank-order checks were seen to fail by hand, once each, on a copy of the bench with one gap in the stream and one header in the wrong bank.
+The target fails unless the second line, or the same line for B, appears. Repeating the command lines of these sign-off runs with other seeds, outside any make target, ``test=ageing`` and ``test=sweep_alternate`` pass at seeds 1 to 40 at 0.833 and at 0.943 ns with the Release 3.1 RTL, and with the Release 3.0 RTL ``test=sweep_alternate`` fails at all 40 seeds at 0.833 ns, on A at 19 and on B at 21. The stall, verdict and bank-order checks were seen to fail by hand, once each, on a copy of the bench with one gap in the stream and one header in the wrong bank.
