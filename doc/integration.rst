@@ -107,7 +107,7 @@ The floorplan below, which Release 2.2 keeps, names each SRAM by the end of its
 instance path (``s00`` is ``u_session.u_ram_s00``, ``t21`` is
 ``u_tuple.u_ram_t21``, ``b1`` is ``u_backend.u_ram_b1``) and marks the port
 groups of the pin table (Pins) on their edges. ``make floorplan-pictures``
-draws it and that of Release 3.0 from the final DEFs.
+draws it and that of Release 3.1 from the final DEFs.
 
 .. image:: floorplan_cft_1200_spare.png
    :alt: Floorplan of cft_1200_spare: tuple and session SRAMs in a north and a south row, the backend pair on the east edge of the logic band, header and payload pins on the west edge, payload outputs and verdict on the east edge
@@ -202,23 +202,24 @@ A top that takes Release 2.1 needs no change of floorplan, routing or
 constraints to take Release 2.2. Its verdict consumer may use bits 44:36 of a
 NO_BACKEND verdict with ``decoded`` 0.
 
-Compact derivative (Release 3.0)
+Compact derivative (Release 3.1)
 --------------------------------
 
-``cft_1200_compact`` is the function of Release 2.2 at 833 ps, with the spare
-cells of Release 2.1, in the slot of the next chip, which is 10.2% smaller
-(Gannett-CFT plan, Compact derivative). It is a new layout with its own
-floorplan, power grid and clock tree. ``make compact-views`` writes its views
-into ``build/cft_1200_compact/final/`` under the names of the table below.
-Its figures come from run ``compact-4`` at commit 55e5bbb, which passed every
-sign-off check but the record and every own script (run record Compact
-derivative: closure). For the chip:
+``cft_1200_compact`` is the function of Release 2.2 with the age sweep of
+Release 3.1 at 833 ps, with the spare cells of Release 2.1, in the slot of the
+next chip, which is 10.2% smaller (Gannett-CFT plan, Compact derivative). It
+is a new layout with its own floorplan, power grid and clock tree. ``make
+compact-views`` writes its views into ``build/cft_1200_compact/final/`` under
+the names of the table below. Its figures come from the release run
+``release-8`` at commit b879fc0 (run record Release 3.1: age sweep). For the
+chip:
 
 - ``cft.lef`` is new. Its ``SIZE`` is 122.256 by 183.6 um (2,264 sites by 680 rows, 22,446 um2), where Releases 1.0 to 2.2 are 128.952 by 193.860 um.
 - Every signal pin keeps its name, direction, edge and layer, and its place in its edge's order. Sign-off's frozen check compared ports and pin order with the Release 2.1 final DEF and found 0 changes. Only the pin coordinates move, since each group keeps its share of a shorter edge.
 - The M9 supply straps keep their nets, layer and width, and change in pitch, number and coordinates (below).
 - ``cft_func.sdc`` and ``cft_shift.sdc`` time the block with the grade's constraints, ``clk`` at 833 ps, and every port budget is unchanged.
 - The netlist and the Liberty views are new, and the verdict function is that of Release 2.2.
+- Release 3.1 replaces Release 3.0, whose outline, pin places and strap places it keeps (``make compact-pin-table`` gives the same pin and strap tables). Its netlist, timing views, GDS and scan chain lengths are new, so a top that took Release 3.0 takes the new views and chain table.
 
 The floorplan keeps the two SRAM rows of Release 2.1 with narrower channels and
 stands the backend pair in the middle of the logic band:
@@ -275,68 +276,70 @@ the final DEF:
 =====  ===========  =====  ===================================================
 Chain  Input        Flops  Note
 =====  ===========  =====  ===================================================
-0      scan_in[0]   456
+0      scan_in[0]   457
 1      scan_in[1]   456
-2      scan_in[2]   455
-3      scan_in[3]   455
-4      scan_in[4]   455
-5      scan_in[5]   455    lockup latch scan_lockup_5 after the first 92 flops
-6      scan_in[6]   455
-7      scan_in[7]   455
-8      scan_in[8]   455
-9      scan_in[9]   455
-10     scan_in[10]  456
-11     scan_in[11]  456
-12     scan_in[12]  456
+2      scan_in[2]   456
+3      scan_in[3]   456
+4      scan_in[4]   456    lockup latch scan_lockup_4 after the first 92 flops
+5      scan_in[5]   456
+6      scan_in[6]   456
+7      scan_in[7]   456
+8      scan_in[8]   456
+9      scan_in[9]   456
+10     scan_in[10]  457
+11     scan_in[11]  457
+12     scan_in[12]  457
 13     scan_in[13]  456
 14     scan_in[14]  456
 15     scan_in[15]  456
 =====  ===========  =====  ===================================================
 
-A chain of 455 flops (chains 2 to 9) delivers the complement of what went in.
-Against the table of Release 1.0 (Scan, below), chains 2 and 3 hold one flop
-fewer. The 35 spare flops are on no chain.
+A chain of 457 flops (chains 0 and 10 to 12) delivers the complement of what
+went in. The ten registers that the age sweep of Release 3.1 adds lengthen the
+chains against Release 3.0, and the lockup latch lies on chain 4. The 35
+spare flops are on no chain.
 
 The edge groups stand in the window of 280 to 320 ps at SS:
 
 ==============  =======  ==================  ==================  ==================
 Edge group      Flops    SS (ps)             TT (ps)             FF (ps)
 ==============  =======  ==================  ==================  ==================
-Header in       530      301.3 to 304.8      226.1 to 230.2      183.8 to 188.3
-``hdr_ready``   1        304.9               229.6               187.1
-Payload in      576      301.6 to 307.9      227.4 to 233.0      184.7 to 190.6
-Payload out     576      300.4 to 308.1      226.2 to 233.2      184.3 to 190.8
-Verdict         97       301.8 to 306.0      227.4 to 230.7      185.3 to 188.3
-AHB in          49       308.3 to 309.8      230.8 to 232.3      186.8 to 188.3
-AHB out         36       308.4 to 309.8      231.2 to 232.3      187.3 to 188.3
+Header in       530      285.6 to 289.5      214.9 to 218.9      175.1 to 179.1
+``hdr_ready``   1        287.2               217.5               178.3
+Payload in      576      282.7 to 293.4      213.8 to 224.7      175.1 to 186.4
+Payload out     576      282.3 to 293.3      213.3 to 224.5      174.6 to 186.2
+Verdict         97       285.3 to 287.8      215.7 to 218.3      176.7 to 179.3
+AHB in          49       302.4 to 303.8      226.3 to 227.8      183.2 to 184.8
+AHB out         36       302.4 to 303.1      226.3 to 227.1      183.1 to 184.1
 ==============  =======  ==================  ==================  ==================
 
 =========================  ==============  ==============  ==============
 Tree                       SS (ps)         TT (ps)         FF (ps)
 =========================  ==============  ==============  ==============
-``clk`` mean flop arrival  304.4           229.4           187.0
-``clk`` insertion          333.8           250.6           204.5
-``clk`` skew               49.1            46.3            44.9
-Spare flops on ``clk``     301.4 to 306.9  227.4 to 232.1  185.0 to 189.8
-``hclk`` mean arrival      308.8           231.4           187.5
-``hclk`` insertion         328.9           246.4           199.6
-``hclk`` skew              1.5             1.5             1.5
+``clk`` mean flop arrival  287.4           218.1           179.3
+``clk`` insertion          316.4           241.9           200.3
+``clk`` skew               55.4            53.3            53.2
+Spare flops on ``clk``     283.7 to 292.1  214.3 to 223.5  175.3 to 185.2
+``hclk`` mean arrival      303.0           227.0           183.9
+``hclk`` insertion         322.9           241.9           196.1
+``hclk`` skew              1.5             1.6             1.7
 =========================  ==============  ==============  ==============
 
 The ``clk`` figures count the 35 spare flops, and insertion and skew also
 count the SRAM clock pins. The SRAM
-clock pins lead the mean flop arrival by 19.8 to 44.1 ps at SS, 18.4 to 42.5
-ps at TT and 16.8 to 41.1 ps at FF, on the macros' typical-only view
-(estimates). Sign-off's worst slack is +22.0 ps for setup at SS and +6.4 ps
-for hold at FF, against +54.3 and +6.9 ps in Release 2.1.
+clock pins lead the mean flop arrival by 18.0 to 49.4 ps at SS, 17.0 to 46.7
+ps at TT and 16.5 to 46.1 ps at FF, on the macros' typical-only view
+(estimates). Sign-off's worst slack is +49.6 ps for setup at SS and +6.4 ps
+for hold at FF, against +54.3 and +6.9 ps in Release 2.1. The ``clk`` edge
+flops lie 2.3 ps above the bottom of the window.
 
 =========================================  ==================================
 Figure (TT, workload of the bench)         Value
 =========================================  ==================================
-Power                                      131.5 mW
-of which the SRAMs                         111.2 mW (estimate)
-Static IR drop, ``VDD``                    0.93% (6.5 mV of 0.7 V)
-Static IR drop, ``VSS``                    1.44% (10.1 mV)
+Power                                      132.4 mW
+of which the SRAMs                         111.3 mW (estimate)
+Static IR drop, ``VDD``                    1.06% (7.41 mV of 0.7 V)
+Static IR drop, ``VSS``                    1.61% (11.2 mV)
 =========================================  ==================================
 
 The SRAM figure adds 3.4 mW for each 256x64 macro and 2.3 mW for each 256x32

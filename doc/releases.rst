@@ -2,10 +2,11 @@ Gannett-CFT releases
 ====================
 
 Gannett-CFT (``cft``) is one flat ASAP7 block with 18 SRAM macros. It has been
-released six times, and every release still rebuilds from this checkout. Each
-release run is ``make signoff`` followed by ``signoff run --release`` in a fresh
-clone of the commit named, with an empty build folder, and later commits change
-only records and documents.
+released seven times. Release 3.1 replaced Release 3.0 in the compact
+configuration, so Release 3.0 rebuilds from its release commit, and every other
+release still rebuilds from this checkout. Each release run is ``make signoff``
+followed by ``signoff run --release`` in a fresh clone of the commit named, with
+an empty build folder, and later commits change only records and documents.
 
 +---------+------------------------+------------------------------------+---------------+---------+
 | Release | Configuration          | Content                            | Release run   | Commit  |
@@ -30,6 +31,10 @@ only records and documents.
 |         |                        | the next chip's slot, 10.2%        |               |         |
 |         |                        | smaller                            |               |         |
 +---------+------------------------+------------------------------------+---------------+---------+
+| 3.1     | ``cft_1200_compact``   | Release 3.0 with the age sweep at  | ``release-8`` | b879fc0 |
+|         |                        | every read edge, laid out again;   |               |         |
+|         |                        | replaces Release 3.0               |               |         |
++---------+------------------------+------------------------------------+---------------+---------+
 
 After Release 3.0, run ``release-7`` (commit 172d7d2) repeated ``make signoff``
 with the tool name check in CI, the floorplan pictures and the power breakdown
@@ -40,11 +45,84 @@ and GDS up to their date fields), so no release changed.
 The RTL of Release 1.0 is frozen at commit d10819a, the last change to rtl/.
 Release 1.1 changes it only through eco/rtl.patch, Releases 2.0 and 2.1 not at
 all, and Release 2.2 only through metal_eco/rtl.patch. Release 3.0 takes the
-RTL of Release 2.2 as it is.
+RTL of Release 2.2 as it is, and Release 3.1 adds compact/rtl.patch.
+
+Release 3.1
+-----------
+
+Release 3.1, ``cft_1200_compact``, is Release 3.0 with a new age sweep, laid
+out again in the same slot. It replaces Release 3.0 for the next chip. In
+Releases 1.0 to 3.0 the sweep starts an operation only when none is in flight,
+so it reads at every second read edge, and a full-rate stream whose headers
+read the two session banks in turn leaves one bank unswept. A session idle past
+its timeout in that bank comes back as a hit once its 9-bit age wraps
+(Gannett-CFT design review, S1). In Release 3.1 the sweep reads at every read
+edge, the bank that no header reads there, with two operations in flight
+(Gannett-CFT plan, Age sweep). Ports, registers, counters, latency and
+throughput are unchanged.
+
+- compact/rtl.patch changes only the age sweep of ``cft_session`` and applies after the patches of Releases 1.1 and 2.2. compact/bench.patch adds the alternating-bank case to ``test=ageing`` and runs it alone as ``test=sweep_alternate``, and ``make compact-bench-bad`` (in CI) must see the case fail on the Release 3.0 RTL (Gannett-CFT verification, Release 3.1 bench). The model is unchanged.
+- The configuration, make targets, settings and limits are those of Release 3.0. The flow builds the layout again from synthesis, so the floorplan, pins, power grid and spare clusters follow from the same settings, while the cells, the clock tree and the wiring are new.
+- The sweep reads four session macros at every read edge instead of every second one. Sign-off's power at TT rises by 0.8 mW, from 131.5 to 132.4 mW, with the SRAMs charged as before (runs/power.rst).
+
+The release run of Release 3.1 is ``release-8`` at commit b879fc0. From a
+fresh clone with an empty build folder, ``make signoff`` gave SIGNOFF PASS on
+all six configurations with every own script passing, and ``signoff run
+--release`` passed on ``cft_1200_compact`` (runs/signoff.rst, release-8). The
+figures below come from it, beside those of Release 3.0 (run ``compact-4``).
+
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Item                            | Target                             | Release 3.0                        | Release 3.1                        |
++=================================+====================================+====================================+====================================+
+| Setup, worst (func, SS)         | no negative slack                  | +22.0 ps                           | +49.6 ps, register to backend SRAM |
+|                                 |                                    |                                    | address (estimate)                 |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Setup, worst (func, TT and FF)  | no negative slack                  | +161.6 ps, +193.2 ps               | +160.7 ps, +209.6 ps               |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Hold, worst (SS, TT, FF, both   | no negative slack                  | +21.7, +12.0, +6.4 ps              | +22.2, +12.6, +6.4 ps              |
+| modes)                          |                                    |                                    |                                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Setup by class at SS (func),    | no negative slack                  | registers +22.0, register to SRAM  | registers +53.2, register to SRAM  |
+| clock report                    |                                    | +43.9, SRAM to register +48.9,     | +44.1, SRAM to register +88.4,     |
+|                                 |                                    | port in +109.1, port out +86.9,    | port in +72.2, port out +130.4,    |
+|                                 |                                    | payload +611.7 ps                  | payload +615.9 ps                  |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Clock insertion at SS           | at most 350 ps                     | 333.8 ps (clk), 328.9 ps (hclk)    | 316.4 ps (clk), 322.9 ps (hclk)    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Skew at SS                      | at most 80 ps                      | 49.1 ps (clk), 1.5 ps (hclk)       | 55.4 ps (clk), 1.5 ps (hclk)       |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Edge arrivals at SS             | 280 to 320 ps                      | 300.4 to 308.1 ps (clk), 308.3 to  | 282.3 to 293.4 ps (clk), 302.4 to  |
+|                                 |                                    | 309.8 ps (hclk)                    | 303.8 ps (hclk)                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Vt mix                          | SLVT at most 32% of cells          | 3.3% of 28,321 cells               | 5.6% of 28,456 cells               |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Hold buffers                    | under 10% of cell area             | 3,116 buffers, 5.20%               | 2,943 buffers, 4.90%               |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Static IR drop                  | at most 3% per rail                | 0.93% (VDD), 1.44% (VSS)           | 1.06% (VDD), 1.61% (VSS)           |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Power at TT                     | figure only                        | 131.5 mW                           | 132.4 mW                           |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Size                            | 60,000 cells (limits)              | 27,866 placed and 455 spare cells, | 28,001 placed and 455 spare cells, |
+|                                 |                                    | 21,524 synthesized                 | 21,696 synthesized                 |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Spare clusters                  | every band cell within 20 um of    | 35 clusters, worst cell 15.58 um   | 35 clusters, worst cell 15.58 um   |
+|                                 | one                                |                                    |                                    |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+| Global route, the route stage's | no gcell edge over capacity        | 3 edges over the adjusted capacity | 16 edges over the adjusted         |
+| own                             |                                    | by one track                       | capacity, 18 tracks in all         |
++---------------------------------+------------------------------------+------------------------------------+------------------------------------+
+
+Open in Release 3.1:
+
+- The global route of the route stage leaves 16 gcell edges over the adjusted capacity, 18 tracks in all and at most 3 on one edge, all with free tracks. Twelve of them lie in a patch of about 4 by 7 um below the mouth of the channel between ``u_ram_s00`` and ``u_ram_s10``, where the placer put registers of ``u_regs`` with their clock gates under the payload bus. The detailed route is clean. No trial place was run for this layout.
+- The ``clk`` edge flops lie at 282.3 to 293.4 ps at SS, 2.3 ps above the bottom of the window. One padding step of the tree moves them by about 22 ps.
+- Hold at FF has 6.4 ps of slack, and every figure at the SRAM pins rests on the macros' typical-only view.
+- The timing views state the hold of a rising ``hsel`` 14.9, 10.5 and 8.1 ps stricter than the routed timing at SS, TT and FF, the three misses of ``make compact-read-back`` (174 of 177 items match, on the layout of ``compact-6``). The error is on the safe side, as in Release 3.0.
 
 Release 3.0
 -----------
 
+Release 3.1 replaced Release 3.0, which builds from its release commit ad97f0b.
 Release 3.0, ``cft_1200_compact``, is the compact derivative for the next
 chip, which gives each of its trackers a slot 10.2% smaller than the Release
 1.0 slot. It has the function of Release 2.2 at 833 ps and the spare cells of
@@ -514,11 +592,18 @@ macros.
 |                                         | over the placed cells              |                            |
 +-----------------------------------------+------------------------------------+----------------------------+
 | runs/layout_cft_1200_compact_routed.png | Signal wiring of the compact       | ``make compact-picture``   |
-|                                         | layout (run ``compact-4``)         |                            |
+|                                         | layout of Release 3.1 (run         |                            |
+|                                         | ``release-8``)                     |                            |
 +-----------------------------------------+------------------------------------+----------------------------+
 
 Status
 ------
+
+Closed in Release 3.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- The age sweep reads at every read edge, so a bank is swept at least at every second read edge that headers leave free in it, and a stream whose headers read the two banks in turn no longer stops one bank's sweep (Gannett-CFT design review, S1). The Release 3.1 bench fails on the Release 3.0 RTL with that stream (``make compact-bench-bad``, in CI).
+- The compact layout of Release 3.1 signs off at 833 ps with the limits of the compact slot and its frozen check of ports and pin order against Release 2.1, and every own script passes on it, with the equivalence of its routed netlist to the Release 3.1 RTL.
 
 Closed in Release 2.2
 ~~~~~~~~~~~~~~~~~~~~~
@@ -572,7 +657,8 @@ Each open item is given with its best figure and cause.
 - Hold at FF has 4.8 ps of slack in Releases 1.0 and 1.1, 7.1 ps in the grade and 6.9 ps in the spare layout and its ECO. The SRAM clock leads are figures on the typical-only view of the macros, so they are estimates. Flat timing at the chip may read hold inside the block a few ps worse than the block alone.
 - The ``clk`` insertion at SS is 343.1 ps in the grade and 341.4 ps in the spare layout, 6.9 and 8.6 ps inside the limit of 350 ps.
 - The register map gives the tick of ``TICK`` at reset as 0.25 s, which holds at 943 ps. The section of the interface on the grade gives 0.221 s at 833 ps and the value for 0.25 s.
-- The functional limits that the specification states stand. IPv6 connection IDs that end beyond frame byte 75 get TRUNCATED, a false 27-bit tag hit is taken as a migration, and the age sweep of a bank stops while every header reads that bank.
+- Releases 1.0 to 3.0 keep their age sweep, which a full-rate stream whose headers read the two session banks in turn stops in one bank, so a session idle for 512 ticks or more in that bank can come back as a hit. Release 3.1 mends it.
+- The functional limits that the specification states stand. IPv6 connection IDs that end beyond frame byte 75 get TRUNCATED, a false 27-bit tag hit is taken as a migration, and the age sweep of a bank stops while every header reads that bank, which a source that picks its connection IDs can arrange, since the hash is fixed.
 
 Build targets
 -------------
@@ -584,12 +670,14 @@ Build targets
 - the Release 1.0 flow through placement with the floorplan checks, equivalence of the placed netlist and the early sign-off;
 - the same for the grade from the Release 1.0 floorplan, and for the spare layout with its bench on faulty RTL, the spare check and its bad layouts and databases;
 - the function checks of the metal-only ECO with its bench on the Release 2.1 RTL;
+- the function checks of Release 3.1 with its bench on the Release 3.0 RTL;
 - the compact flow through placement with its floorplan check and its bad case, equivalence and the early sign-off.
 
 In a fresh clone of commit 472052f with an empty HOME, its 30 steps of then
 passed in 13.9 minutes. At the release commit 572de0f they took 14.7 minutes,
-and at ad97f0b the 35 steps with the compact flow took 17.8 minutes, each time
-with the release run working beside them.
+at ad97f0b the 35 steps with the compact flow took 17.8 minutes, and at
+b879fc0 the 40 steps with the function checks of Release 3.1 took 28.5
+minutes, each time with the release run working beside them.
 
 ``make signoff`` builds everything from a clean checkout to GDS, runs
 ``signoff run signoff/cft.toml`` and the own checks of the project (clock
@@ -600,8 +688,8 @@ simulation). It then does the same for each later release in turn:
 - the grade, ``signoff run signoff/cft_1200.toml`` and the same checks with the equivalence of its routed netlist;
 - the spare layout, ``signoff run signoff/cft_1200_spare.toml``, the same checks with the spare check, and ``test=collide`` at seeds 1 to 60;
 - the metal-only ECO, ``signoff run signoff/cft_1200_eco1.toml`` and the same checks with the spare check on its list of used spares;
-- the compact derivative, ``signoff run signoff/cft_1200_compact.toml`` and the same checks with the equivalence of its routed netlist, the floorplan check, the pin sequence check and the spare check;
-- the floorplan pictures of Releases 2.1/2.2 and 3.0 (``make floorplan-pictures``).
+- the compact derivative of Release 3.1, ``signoff run signoff/cft_1200_compact.toml`` and the same checks with the equivalence of its routed netlist, the floorplan check, the pin sequence check and the spare check;
+- the floorplan pictures of Releases 2.1/2.2 and 3.1 (``make floorplan-pictures``) and the power breakdown of the same two layouts (``make power-breakdown``).
 
 +------------------------------------+---------------------------------------+
 | Command                            | What it does                          |
@@ -672,6 +760,7 @@ simulation). It then does the same for each later release in turn:
 | ``make spare-check-bad``,          |                                       |
 | ``make spare-check-used-bad``,     |                                       |
 | ``make metal-eco-bench-bad``,      |                                       |
+| ``make compact-bench-bad``,        |                                       |
 | ``make docs-check-bad``,           |                                       |
 | ``make tool-names-check-bad``      |                                       |
 +------------------------------------+---------------------------------------+
@@ -736,6 +825,12 @@ Layout of the repository
 |              | design description, the edit,      |
 |              | route, splice and timing scripts,  |
 |              | and its make rules                 |
++--------------+------------------------------------+
+| compact/     | The compact derivative: its        |
+|              | design description, slot, pin      |
+|              | sequence and layout settings, the  |
+|              | RTL and bench patches of Release   |
+|              | 3.1, and its make rules            |
 +--------------+------------------------------------+
 | tools/       | Tool commands, the synthesis       |
 |              | script and tool notes              |

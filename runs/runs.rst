@@ -59,6 +59,9 @@ compact-4     SIGNOFF FAIL      +22.0     0         +6.4       3         0    4,
 compact-5     SIGNOFF PASS      +22.0     0         +6.4       3         0    4,602     28,321  d79f774  Compact closure
 release-6     SIGNOFF PASS      +22.0     0         +6.4       3         0    4,602     28,321  ad97f0b  Sign-off
 release-7     SIGNOFF PASS      +22.0     0         +6.4       3         0    4,602     28,321  172d7d2  Sign-off
+compact-6     SIGNOFF FAIL      +49.6     0         +6.4       16        0    4,631     28,456  0057b8d  Release 3.1 age sweep
+compact-7     SIGNOFF PASS      +49.6     0         +6.4       16        0    4,631     28,456  7a73e29  Release 3.1 age sweep
+release-8     SIGNOFF PASS      +49.6     0         +6.4       16        0    4,631     28,456  b879fc0  Sign-off
 ============  ================  ========  ========  =========  ========  ===  ========  ======  =======  ====================
 
 The slack of ``size-4`` is synthesis's own estimate of the layout.
@@ -134,6 +137,21 @@ area equal those of ``spare-1``, since no cell changed. Its first whole
 sign-off failed only on its record, and ``signoff run --record`` with the
 bench of commit 5cd83c6 then wrote its rows of runs/signoff.csv with SIGNOFF
 PASS.
+
+``release-8`` is the release run of Release 3.1: ``make signoff`` and then
+``signoff run --release`` on ``cft_1200_compact`` in a fresh clone of commit
+b879fc0 with an empty build folder. Its row gives the compact layout of
+Release 3.1, which equals ``compact-6`` and ``compact-7``. Releases 1.0 to 2.2
+in that run equal ``release-7``.
+
+``compact-6`` is the whole flow of ``cft_1200_compact`` from synthesis with the
+age sweep of Release 3.1 (compact/rtl.patch) on the settings of Release 3.0.
+Sign-off passed every check but its record, whose setup slack and count of
+excepted endpoints the new layout moved, and every own script passed.
+``compact-7`` judged the same layout with ``--record`` and the bench of
+Release 3.1, gave SIGNOFF PASS and wrote the compact rows of runs/signoff.csv
+(run record Release 3.1: age sweep). Their overflow is the count of edges that
+the route stage's log gives after the repair of the global route.
 
 ``release-7`` repeats ``make signoff`` in a fresh clone of commit 172d7d2 with
 an empty build folder, after the tool name check, the floorplan pictures and

@@ -384,3 +384,65 @@ layout) and every figure at the SRAM pins rest on the macros' typical-only
 view, so they are estimates. ``make read-back`` is not part of ``make
 signoff``. It was run on the compact layout of ``compact-4`` (174 of 177
 items, the three others the hold of a rising ``hsel``), not in this run.
+
+release-8
+---------
+
+The release run of Release 3.1 took a fresh clone of commit b879fc0 with an
+empty build folder through ``make signoff``, which took 124 minutes (7,429 s,
+with CI running beside it for its first 28 minutes), and then through
+``signoff run signoff/cft_1200_compact.toml --release``::
+
+    make signoff, cft:               SIGNOFF PASS cft: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    make signoff, cft_eco1:          SIGNOFF PASS cft_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    make signoff, cft_1200:          SIGNOFF PASS cft_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_spare:    SIGNOFF PASS cft_1200_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_eco1:     SIGNOFF PASS cft_1200_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff, cft_1200_compact:  SIGNOFF PASS cft_1200_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    CLOCK PASS SS func, TT func, FF func, FF shift (24 reports, all six layouts)
+    SCAN 0 of 16 chains failed (all six layouts)
+    XPROP 799 core and 377 fabric samples, 0 unknown (all six RTLs)
+    SPARE PASS (spare, ECO and compact layouts)
+    CHECK floorplan: 0 failed, CHECK placed: 0 failed (five checks, the compact one with its pin sequence)
+    test=collide at 833 ps passed at seeds 1 to 60
+    test=collide at 943 ps passed at seeds 1 to 60
+    Equivalence of the five routed netlists to their RTL: EQUIVALENT
+    floorplan picture: 18 macros, 28901 cells, 1919 pins, band 43.104 to 150.744 um (cft_1200_spare)
+    floorplan picture: 18 macros, 28526 cells, 1919 pins, band 43.104 to 140.520 um (cft_1200_compact)
+    power breakdown: Release 2.1 (cft_1200_spare): 132.2 mW, instance list 82.0 mW, full-rate SRAM 50.2 mW, clock tree 379 cells
+    power breakdown: Release 3.1 (cft_1200_compact): 132.4 mW, instance list 82.2 mW, full-rate SRAM 50.2 mW, clock tree 337 cells
+    make signoff exit 0 after 7429 s
+    --release, cft_1200_compact:     SIGNOFF PASS cft_1200_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check of ``cft`` and ``cft_eco1`` had nothing to compare, since the
+locked files were not beside the clone when those two sign-offs started. They
+were there for the other four, whose lock checks passed, and ``signoff lock``
+in the clone then passed on all 37 locked files, as did ``signoff run --only
+lock`` on ``cft`` (3 of 3 items) and ``cft_eco1`` (2 of 2).
+
+The compact layout equals that of ``compact-6`` and ``compact-7`` byte for
+byte (DEF, netlist, LEF, SDC and the three Liberty views). Every figure of the
+six configurations equals its row of runs/signoff.csv, so their record checks
+passed. No source, script or setting of Releases 1.0 to 2.2 changed after
+``release-7``; the Makefile only gained a define that they do not use. The SHA-1 sums of the final DEFs, for later runs to compare:
+
+=============================  ========================================
+Layout                         Final DEF, SHA-1
+=============================  ========================================
+``cft``                        e0ea8c02862d9fb5a4b5ea0ced6500aa48ddaaf0
+``cft_eco1``                   d563c4708db0f2165b19d6ecec0568e4f38f58e4
+``cft_1200``                   162d72fcee8080919004bbaa982654485452f287
+``cft_1200_spare``             ba6ce9011809e4ef76fc44cb873280d81b877d1d
+``cft_1200_eco1``              55ba3bc925059702310011c8002d9f265c37efa0
+``cft_1200_compact``           e3de803a2b90b2c8ae95601d8ee227810042d664
+=============================  ========================================
+
+The run rewrote doc/floorplan_cft_1200_compact.png and runs/power_tables.rst
+for Release 3.1, and they are committed from it. The spare layout's picture
+came out equal to the committed file.
+
+Beside it, run ``ci-10`` ran ``.ci/run`` in another fresh clone of the same
+commit with an empty HOME: 40 steps passed, 0 failed, in 1,711 s (28.5
+minutes), with the release run on the same machine. The three new steps are
+the function checks of Release 3.1 (130 s), its patched sources and ``make
+compact-bench-bad``.
