@@ -141,8 +141,9 @@ PASS.
 ``release-8`` is the release run of Release 3.1: ``make signoff`` and then
 ``signoff run --release`` on ``cft_1200_compact`` in a fresh clone of commit
 b879fc0 with an empty build folder. Its row gives the compact layout of
-Release 3.1, which equals ``compact-6`` and ``compact-7``. Releases 1.0 to 2.2
-in that run equal ``release-7``.
+Release 3.1, which equals ``compact-6`` and ``compact-7`` byte for byte.
+Releases 1.0 to 2.2, whose sources did not change, gave every figure of
+runs/signoff.csv again in that run.
 
 ``compact-6`` is the whole flow of ``cft_1200_compact`` from synthesis with the
 age sweep of Release 3.1 (compact/rtl.patch) on the settings of Release 3.0.

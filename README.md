@@ -8,12 +8,12 @@ The picture is the floorplan of Release 2.1, which Release 2.2 keeps, drawn from
 
 ## Targets and results
 
-Every figure in the table comes from run `release-8` (commit b879fc0), the release run of Release 3.1, which rebuilt every layout from a fresh clone and ran sign-off and the own scripts on each. Releases 1.0 to 2.2 came out equal to `release-7`, and runs `spare-1`, `release-4` and `release-5` first recorded their figures. SRAM-based figures are estimates.
+Every figure in the table comes from run `release-8` (commit b879fc0), the release run of Release 3.1, which rebuilt every layout from a fresh clone and ran sign-off and the own scripts on each. Releases 1.0 to 2.2, whose sources did not change, gave every figure of their record again, and runs `spare-1`, `release-4` and `release-5` first recorded them. SRAM-based figures are estimates.
 
 | Item | Target | Release 2.1/2.2 (Release 1.0 slot) | Release 3.1 (compact slot) | Measured by |
 |---|---|---|---|---|
 | Core clock | 833 ps | 833 ps | 833 ps | sign-off sdc |
-| Outline | the die of the slot that the chip fixes (Release 1.0 slot: 24,990 to 25,000 um2) | 128.952 x 193.860 um, 24,999 um2, LEF of Release 1.0 | 122.256 x 183.600 um, 22,446 um2, the next chip's slot, 57.8% utilization at the floorplan | sign-off goals and frozen |
+| Outline | the die of the slot that the chip fixes (Release 1.0 slot: 24,990 to 25,000 um2) | 128.952 x 193.860 um, 24,999 um2, LEF of Release 1.0 | 122.256 x 183.600 um, 22,446 um2, the next chip's slot, 57.9% utilization at the floorplan | sign-off goals and frozen |
 | Setup, every mode and corner | no negative slack | +54.3 ps (func, SS) | +49.6 ps (func, SS) | sign-off slack |
 | Hold, every mode and corner | no negative slack | +6.9 ps (FF) | +6.4 ps (FF) | sign-off slack |
 | Vt mix | SLVT at most 32% of cells | 4.7% of 28,817 cells | 5.6% of 28,456 cells | own checks |
@@ -32,7 +32,7 @@ Every figure in the table comes from run `release-8` (commit b879fc0), the relea
 
 ## Status
 
-The design is signed off. In run `release-8` (commit b879fc0), the release run of Release 3.1, `make signoff` from a fresh clone gave SIGNOFF PASS on all six configurations and every own script passed, and `signoff run --release` passed on `cft_1200_compact`. Releases 1.0 to 2.2 equalled their layouts of `release-7` byte for byte (SPEF and GDS up to their date fields), and their `--release` passes of `release-6` stand. Closed:
+The design is signed off. In run `release-8` (commit b879fc0), the release run of Release 3.1, `make signoff` from a fresh clone gave SIGNOFF PASS on all six configurations and every own script passed, and `signoff run --release` passed on `cft_1200_compact`. Releases 1.0 to 2.2, whose sources did not change, gave every figure of runs/signoff.csv again, and their `--release` passes of `release-6` stand. Closed:
 
 - Release 3.1 (`cft_1200_compact`, `release-8`, commit b879fc0) mends the age sweep: it reads the session table at every read edge, so a full-rate stream whose headers read the two banks in turn no longer leaves one bank unswept, where an idle session came back as a hit once its age wrapped. Its bench fails on the Release 3.0 RTL with that stream (`make compact-bench-bad`, in CI). The layout was built again from synthesis with the settings of Release 3.0 and keeps its outline, pins and straps.
 - Release 3.0 (`release-6`, commit ad97f0b) put the function of Release 2.2 and 35 spare clusters into the 22,446 um2 slot of the next chip, with the pin order of Release 2.1 on each edge, the backend macros as a pair in the band and M9 at 2.0 um per net. Release 3.1 replaces it, and it builds from its release commit.
