@@ -677,7 +677,8 @@ In a fresh clone of commit 472052f with an empty HOME, its 30 steps of then
 passed in 13.9 minutes. At the release commit 572de0f they took 14.7 minutes,
 at ad97f0b the 35 steps with the compact flow took 17.8 minutes, and at
 b879fc0 the 40 steps with the function checks of Release 3.1 took 28.5
-minutes, each time with the release run working beside them.
+minutes, each time with the release run working beside them. Alone, at commit
+87060e6, the 40 steps took 22.7 minutes.
 
 ``make signoff`` builds everything from a clean checkout to GDS, runs
 ``signoff run signoff/cft.toml`` and the own checks of the project (clock

@@ -445,4 +445,6 @@ Beside it, run ``ci-10`` ran ``.ci/run`` in another fresh clone of the same
 commit with an empty HOME: 40 steps passed, 0 failed, in 1,711 s (28.5
 minutes), with the release run on the same machine. The three new steps are
 the function checks of Release 3.1 (130 s), its patched sources and ``make
-compact-bench-bad``.
+compact-bench-bad``. Run ``ci-11`` repeated CI alone on commit 87060e6, which
+records ``release-8`` and ``ci-10`` and changes only documents and pictures:
+40 steps passed in 1,362 s (22.7 minutes).

@@ -58,7 +58,7 @@ Open items, each with its best figure and cause:
 
 | Command | What it does |
 |---|---|
-| `make ci` (called by `.ci/run`) | Document and tool name checks, function checks of every release, each flow through placement with its floorplan and equivalence checks and the early sign-off. Its 40 steps passed in 28.5 minutes (`ci-10`, a fresh clone of commit b879fc0, empty HOME, with the release run beside it). Routing, views and the whole sign-off run only in `make signoff`. |
+| `make ci` (called by `.ci/run`) | Document and tool name checks, function checks of every release, each flow through placement with its floorplan and equivalence checks and the early sign-off. Its 40 steps passed in 22.7 minutes (`ci-11`, a fresh clone of commit 87060e6, empty HOME), and in 28.5 minutes beside the release run (`ci-10`). Routing, views and the whole sign-off run only in `make signoff`. |
 | `make gds views` | Routed database, GDS, LEF, Liberty, netlist, SPEF and SDC under build/cft/ |
 | `make spare-views`, `make metal-eco-views`, `make compact-views` | The same for Releases 2.1, 2.2 and 3.1 |
 | `make signoff` | Every release from a clean checkout to GDS, with `signoff run` and the own scripts on each, then the floorplan pictures and the power breakdown: 124 minutes in `release-8` (CI beside it for 28 minutes), 91 in `release-7`. |
